@@ -1,0 +1,27 @@
+# Gather-scatter combining unit: build, test and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+
+help:
+	@echo "make test        checks that CI runs (sign-off function groups, partition placement, early checks)"
+	@echo "make model       Murphi models of the handshakes and the issue pipeline (outside CI)"
+	@echo "make bank-place  partition gsu_bank through global placement"
+	@echo "make top-place   top gsu through global placement"
+	@echo "make signoff     every level to GDS and the full sign-off (hours)"
+
+-include model/model.mk
+-include flow/gsu_bank/bank.mk
+-include flow/gsu/top.mk
+
+# sign-off function groups
+signoff-function:
+	signoff run signoff/gsu.toml --only lock,design,bench --out $(BUILD)/signoff/ci-gsu
+	signoff run signoff/gsu_bank.toml --only lock,design --out $(BUILD)/signoff/ci-gsu_bank
+
+test:
+	bash scripts/ci_checks.sh
+
+.PHONY: help test signoff-function

@@ -1,0 +1,242 @@
+Interface of the gather-scatter combining unit
+==============================================
+
+The unit ``gsu`` performs 16-lane indexed loads and stores of 64-bit elements on its own 32 KB memory. A request arrives
+on the request port, its store data (if any) arrives on the store data port, and one result beat per request leaves on the
+result port, in the order in which the requests were accepted. A 32-bit AHB-Lite slave on its own clock holds the index
+bound, the fault status and a conflict-cycle counter. This page gives everything that is seen at the ports and registers,
+and is the basis of the testbench and the reference model.
+
+Clocks and resets
+-----------------
+
+============ ========= ================================================================================
+Port         Clock     Function
+============ ========= ================================================================================
+``clk``      --        Core clock, 1.0 ns in functional mode, 10 ns in scan shift
+``rst_n``    async     Core reset, active low, asserted asynchronously, released through a synchronizer
+``hclk``     --        AHB clock, 2.0 ns, asynchronous to ``clk``, 10 ns in scan shift
+``hresetn``  ``hclk``  AHB reset, active low, synchronous to ``hclk``
+============ ========= ================================================================================
+
+All timing below is in rising edges of the named clock. Cycle counts on the core ports are in ``clk`` cycles.
+
+Request port (west edge, ``clk``)
+---------------------------------
+
+==================== ===== ========== ===============================================================
+Signal               Dir   Width      Meaning
+==================== ===== ========== ===============================================================
+``req_valid``        in    1          A request is offered
+``req_ready``        out   1          The unit takes the request at this edge if ``req_valid`` is high
+``req_store``        in    1          1 for a store, 0 for a load
+``req_tag``          in    8          Returned with the result beat
+``req_base``         in    16         Base element address
+``req_index``        in    256        Lane k index at bits 16k+15 to 16k
+``req_mask``         in    16         Lane k takes part when bit k is set
+==================== ===== ========== ===============================================================
+
+A request is accepted at a rising edge of ``clk`` where ``req_valid`` and ``req_ready`` are both high. The sender may
+change or drop an offered request that was not accepted.
+
+Lane k of a request uses the element address ``(req_base + index_k) mod 4096``. The lane is *active* when its mask bit
+is set and ``index_k`` is below the index bound (the ``BOUND`` register) as held by the core when the request is
+accepted. A lane whose mask bit is set and whose index is at or above the bound is *faulting*. A lane whose mask bit is
+clear is neither, whatever its index.
+
+Store data port (west edge, ``clk``)
+------------------------------------
+
+=============== ===== ======= ===============================================================
+Signal          Dir   Width   Meaning
+=============== ===== ======= ===============================================================
+``st_valid``    in    1       A store data beat is offered
+``st_ready``    out   1       The unit takes the beat at this edge if ``st_valid`` is high
+``st_data``     in    1024    Lane k data at bits 64k+63 to 64k
+=============== ===== ======= ===============================================================
+
+Store data beats are taken in order, and the i-th accepted beat belongs to the i-th accepted store request, including a
+store that has no active lane. The port is decoupled from the request port. A beat may be accepted before its store
+request (up to four beats are held) or any number of cycles after it. The sender must never make the store data
+handshake wait for the request handshake, or the reverse. A store does not reach the memory until its beat has been
+accepted, and requests behind a store wait for it. Lanes that are not active ignore their data.
+
+Result port (east edge, ``clk``)
+--------------------------------
+
+=============== ===== ======= ====================================================================
+Signal          Dir   Width   Meaning
+=============== ===== ======= ====================================================================
+``res_valid``   out   1       A result beat is present in this cycle
+``res_tag``     out   8       The request's tag
+``res_lanes``   out   16      The request's active lanes
+``res_fault``   out   1       At least one lane of the request was faulting
+``res_data``    out   1024    Lane k data at bits 64k+63 to 64k
+=============== ===== ======= ====================================================================
+
+The result port has no back-pressure. Every accepted request produces exactly one beat, and beats leave in acceptance
+order. ``res_tag``, ``res_lanes``, ``res_fault`` and ``res_data`` are defined only while ``res_valid`` is high.
+
+For a load, lane k of ``res_data`` holds the element at lane k's address if the lane is active, and zero otherwise.
+For a store, ``res_data`` is zero. In both cases ``res_lanes`` shows the active lanes (for a store, the lanes whose data
+was written or lost to a higher lane on the same element).
+
+Memory semantics
+----------------
+
+Requests take effect in acceptance order. A load sees every store of the requests accepted before it, and no store
+accepted after it. When several active lanes of one store name the same element, the highest such lane's data is
+written. When several active lanes of one load name the same element, each of them receives it. Faulting lanes make no
+access. The memory is not cleared by either reset.
+
+Throughput and latency
+----------------------
+
+A request occupies the bank issue stage for ``n`` cycles, where ``n`` is the largest number of distinct lines that its
+active lanes name in any one bank, and at least 1. A bank is ``address[4:3]`` and a line within it is ``address[11:5]``
+(eight elements a line). With no store waiting for data, requests are accepted and completed at one per cycle while
+every request has ``n`` of 1, and each further line in the busiest bank adds one cycle.
+
+A load accepted with the unit idle and with ``n`` of 1 has its result beat 14 cycles later: accepted at edge 0,
+``res_valid`` is high after edge 14. The specification's limit is 18 cycles. A store behaves the same once its data has
+been accepted, and has ``res_valid`` 14 cycles after the later of the two handshakes if its data came late.
+
+The queue holds 64 requests. While the issue stage is stalled (for example by a store whose data has not come), at
+least 64 and at most 80 further requests are accepted before ``req_ready`` falls. ``st_ready`` is high whenever fewer
+than three beats are held, so data offered ahead of need streams at one beat per cycle.
+
+AHB-Lite slave (south edge, ``hclk``)
+-------------------------------------
+
+=============== ===== ======= ===============================================================
+Signal          Dir   Width   Meaning
+=============== ===== ======= ===============================================================
+``hsel``        in    1       Slave select
+``haddr``       in    12      Byte address
+``htrans``      in    2       NONSEQ and SEQ start a transfer; IDLE and BUSY do not
+``hwrite``      in    1       Write transfer
+``hsize``       in    3       Only 3'b010 (word) is supported
+``hwdata``      in    32      Write data, in the data phase
+``hready``      in    1       Previous transfer complete on the bus
+``hreadyout``   out   1       Low to extend the data phase
+``hrdata``      out   32      Read data, valid in the last cycle of the data phase
+``hresp``       out   1       1 for ERROR (two-cycle response)
+=============== ===== ======= ===============================================================
+
+A transfer starts when ``hsel``, ``htrans[1]`` and ``hready`` are high at an ``hclk`` edge. Its data phase ends at the
+first later edge with ``hreadyout`` high. A transfer with ``hsize`` other than word gets an ERROR response and has no
+effect. The ERROR response is the usual two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with
+``hreadyout`` high.
+
+Registers
+---------
+
+Only bits 11 to 2 of ``haddr`` are decoded. Unlisted words read as zero and ignore writes, with an OKAY response.
+
+=========== ========== ====== ========= ===================================================================
+Offset      Name       Access Reset     Fields
+=========== ========== ====== ========= ===================================================================
+0x000       BOUND      RW     0x1000    [16:0] index bound; [31:17] read as zero
+0x004       FAULT      RW1C   0         [31] valid, [27:24] lane, [23:16] tag, [15:0] index; writing bit 31 as 1 clears
+0x008       CONFLICTS  RO     0         [31:0] replay cycles counted by the core
+0x00C       STATUS     RO     0         [0] core ready: out of reset and holding the value of BOUND
+=========== ========== ====== ========= ===================================================================
+
+BOUND
+   A write takes effect in the core before its data phase ends, because ``hreadyout`` is held low until the core
+   acknowledges the new value. A request accepted after that edge is checked against the new bound. Requests accepted
+   earlier keep the result of the check against the bound they saw, wherever they are in the queue. A write while the
+   core is in reset (STATUS[0] low) gets an ERROR and has no effect.
+
+FAULT
+   The core records the first faulting request: its tag, the lowest faulting lane and that lane's index. Later faults
+   are not recorded while valid is set. A write with bit 31 set clears the record, with ``hreadyout`` held low until the
+   core acknowledges. A fault is recorded only if its request is accepted after the clear reached the core. A write
+   with bit 31 clear has no effect. A write while the core is in reset gets an ERROR. A read returns the core's record as
+   copied into ``hclk``, which lags the core by a few cycles of each clock.
+
+CONFLICTS
+   Adds ``n - 1`` for every request that leaves the issue stage, and wraps at 2^32. A read returns a copy that lags the
+   core by a few cycles. It reads zero after either reset until the core sends its first copy.
+
+STATUS
+   Bit 0 is high when the core is out of reset and holds the bound that BOUND shows. ``req_ready`` is low while it is low.
+
+Resets
+------
+
+``rst_n`` alone (core reset)
+   The core stops at once. ``req_ready``, ``st_ready`` and ``res_valid`` are low in every cycle in which ``rst_n`` is low,
+   whatever the clock does, and stay low for two more ``clk`` edges after it rises. Queued and in-flight requests and held
+   store data beats are dropped without result beats. A store that was in flight may or may not have been written. The
+   fault record and the conflict counter are cleared in the core, and FAULT and CONFLICTS read zero from the first
+   ``hclk`` edge after the core reset reaches ``hclk`` until the core sends new copies. BOUND keeps its value and is sent
+   to the core again, and ``req_ready`` rises only when the core holds it. AHB writes to BOUND or FAULT in this time get an
+   ERROR. Reads are answered.
+
+``hresetn`` alone (AHB reset)
+   The registers return to their reset values at the first ``hclk`` edge with ``hresetn`` low. ``hreadyout`` is high and
+   ``hresp`` low while ``hresetn`` is low, and a transfer in progress is abandoned. The core drops its bound, its fault
+   record and its conflict count when the reset reaches it, keeps the requests already accepted, and lowers ``req_ready``
+   until it holds the reset value of BOUND, which is sent again. A transfer that starts at the first edge with
+   ``hresetn`` high is taken normally. A write to BOUND in that cycle waits for the core, as above.
+
+First cycle after a reset
+   After ``rst_n`` rises, the first request can be accepted at the first edge where ``req_ready`` is high, and is
+   treated like any other. After ``hresetn`` rises, the first transfer is taken at the first edge.
+
+Scan
+----
+
+============== ===== ======= ===============================================================
+Signal         Dir   Width   Meaning
+============== ===== ======= ===============================================================
+``scan_en``    in    1       Shift enable; also the test enable of every clock gate
+``scan_in``    in    64      Chain inputs
+``scan_out``   out   64      Chain outputs
+============== ===== ======= ===============================================================
+
+``scan_en`` must be low in functional mode. Chains 0 to 31 run through the four bank partitions (chains 8b to 8b+7 in
+bank b), chains 32 to 61 through the core logic of the top level, and chains 62 and 63 through the ``hclk`` logic.
+Chains hold at most 400 flops each. Scan flops in ASAP7 have an inverting output, so a chain may invert its data.
+
+Bank partition ``gsu_bank``
+---------------------------
+
+The partition is seen only inside the unit, but its ports are specified here because it is built and timed on its own.
+It holds 128 lines of eight 64-bit elements. Everything is in ``clk``.
+
+================= ===== ======= ======================================================================
+Signal            Dir   Width   Meaning
+================= ===== ======= ======================================================================
+``rst_n``         in    1       Synchronous reset, active low, from a register of the top level
+``cmd_valid``     in    1       A command for this bank
+``cmd_write``     in    1       1 to write, 0 to read
+``cmd_line``      in    7       Line within the bank
+``cmd_lanes``     in    16      Lanes that take part
+``cmd_offset``    in    48      Lane k element offset at bits 3k+2 to 3k (shared by all banks)
+``cmd_wdata``     in    1024    Lane k store data at bits 64k+63 to 64k (shared by all banks)
+``rsp_valid``     out   1       A command was served two cycles ago
+``rsp_lanes``     out   16      Lanes served by that command
+``rsp_data``      out   1024    Lane k read data
+``scan_en``       in    1       Shift enable
+``scan_in``       in    8       Chain inputs
+``scan_out``      out   8       Chain outputs
+================= ===== ======= ======================================================================
+
+A command sampled at edge t accesses the memory at edge t+1, and its response is held after edge t+2. For a read,
+lane k of ``rsp_data`` is element ``cmd_offset[k]`` of line ``cmd_line`` when ``cmd_lanes[k]`` is set. For a write,
+each element that some lane in ``cmd_lanes`` names is written with the data of the highest such lane, and
+``rsp_data`` is zero. ``rsp_lanes`` is ``cmd_lanes`` of the command, and zero with no command. ``rsp_data`` is zero in
+every lane not set in ``rsp_lanes`` in every cycle, including cycles with no command and cycles that write, so the top
+level merges the four responses with an OR. A read at edge t+1 sees a write at edge t to the same line.
+
+SRAM models
+-----------
+
+The unit uses ``fakeregfile_64x64`` and ``fakeregfile_128x64`` macros, each with one read port and one write port on
+the same clock. The project's models have the macros' pins: ``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``,
+``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in`` and ``wmask_in``. A write at an edge with ``wen_in`` high stores
+``wdata_in`` in the bits set in ``wmask_in``. A read at an edge with ``ren_in`` high gives the word on ``rdata_out``
+218 ps after the edge, and ``rdata_out`` holds while ``ren_in`` is low. A read and a write of the same address at the
+same edge return the old word.

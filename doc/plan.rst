@@ -1,0 +1,140 @@
+Gather-scatter combining unit: implementation plan
+==================================================
+
+The unit sits in each vector core between the vector sequencer on its west side and the register file write port on
+its east side. It takes one 16-lane indexed load or store of FP64 elements per cycle and holds 32 KB in four bank
+partitions (4,096 elements). Requests are queued, their lane addresses are sorted so that lanes on the same bank line
+sit next to each other, and an issue stage sends each bank at most one line per cycle. It is built in the ASAP7 kit at
+1.0 GHz (SS, 0.63 V, 100 C) as two levels. What is seen at the ports and registers is in the interface specification
+(``doc/interface.rst``).
+
+============ =============== ===================================================================================
+Level        Module          Contents
+============ =============== ===================================================================================
+partition    ``gsu_bank``    one bank: 8 KB in eight ``fakeregfile_128x64``, write select, read scatter
+top          ``gsu``         request queue in five ``fakeregfile_64x64``, key, sort, rank, issue, store buffer,
+                             result merge, AHB registers, and four ``gsu_bank`` instances ``u_bank0`` to ``u_bank3``
+============ =============== ===================================================================================
+
+Addressing
+----------
+
+An element address is ``(req_base + index) mod 4096``. The package parameter ``LINE_ELEMS`` sets the line size. With 8
+elements a line, the low 3 bits are the element offset, the next 2 bits the bank and the top 7 bits the line within
+the bank (128 lines). Macro ``m`` of a bank holds element offset ``m`` at the address given by the line. With 4
+elements a line, a bank has 256 lines, and macro ``{line[7], offset}`` holds the element at address ``line[6:0]``.
+Consecutive lines go to consecutive banks, so a unit-stride request of 16 elements touches at most three lines, in
+three different banks, when ``LINE_ELEMS`` is 8.
+
+The bound check is made on the index, not the address, when the request enters the queue (see below).
+
+Pipeline
+--------
+
+Edges are counted from the edge that accepts the request. With the queue empty and no bank conflict, a load returns
+14 cycles after acceptance, against the limit of 18. The four spare stages are kept for register stages on the long
+spine wires, should flat timing ask for them.
+
+====== ================= ================= ===========================================================================
+Edge   Stage             Module            Function
+====== ================= ================= ===========================================================================
+0      accept            ``gsu_req_in``    request input register at the west edge
+1      check, queue      ``gsu_req_in``,   per-lane bound compare on the index, fault record, write of the entry
+       write             ``gsu_queue``     (index 256, base 12, active 16, faulting 16, tag 8, store 1) to the tail
+2      queue read        ``gsu_queue``     macro read of the head entry
+3      key               ``gsu_key``       per-lane adder and key ``{inactive, bank, line}`` with the lane tag
+                                           ``{lane, offset}``
+4-8    sort              ``gsu_sort``      Batcher odd-even merge sort of 16 keys, 10 compare-exchange levels in five
+                                           register stages of two levels each
+9      rank              ``gsu_rank``      new-line marks, rank of each line within its bank, and the request's cycle
+                                           count ``n`` (busiest bank's lines, at least 1)
+10     issue             ``gsu_issue``     per-bank command registers for cycle ``c`` of ``n``
+11     bank command      ``gsu_bank``      partition input registers at its spine edge
+12     memory            ``gsu_bank``      SRAM read or write, both at this edge
+13     bank response     ``gsu_bank``      read data scattered to the 16 lanes, registered at the spine edge
+14     result            ``gsu_result``    OR of the four responses per lane into the result register at the east edge
+====== ================= ================= ===========================================================================
+
+The bound compare was moved ahead of the queue so that the order of a bound write and a request is set by their
+handshakes, as a user expects. A request accepted after the write's data phase ends sees the new bound, and requests
+already queued keep the check they had. The entry holds active and faulting lane masks (313 of 320 bits) in place of the
+request's mask.
+
+The sort carries the 10-bit key and the 7-bit lane tag, never the data. Inactive lanes sort last. After the sort, the
+lanes of one line are adjacent, and the lines of one bank are in ascending order, so the rank stage needs only
+neighbour compares and a prefix count within each bank.
+
+Rank and issue control
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rank register holds one request ``R`` for its ``n`` issue cycles. A counter ``c`` counts them. In a cycle in which
+``R`` is valid and may go, the issue register takes cycle ``c`` of ``R`` at the next edge: for each bank ``b`` the line
+whose rank is ``c`` in that bank, the mask of active lanes on that line, the 16 lane offsets (shared by every bank) and a
+sideband of tag, store, fault, first cycle (``c = 0``) and last cycle (``c = n - 1``). A bank with no line of rank ``c``
+gets no command. A request with no active lane still takes one issue cycle, with no bank command.
+
+``R`` may go unless it is a store without a reserved data beat. A store reserves a beat when it is in the rank register
+and the store buffer's registered count of unreserved beats is above zero. The reservation is taken at the edge that
+issues the store's first cycle, so two stores back to back can never pass on one beat. The head beat is popped at the
+edge at which the partitions capture the store's last cycle, which is when the issue register holds that cycle. The
+head beat therefore drives ``cmd_wdata`` for exactly the cycles that the issue register holds the store.
+
+``hold`` is a register. It is high when, after this edge, ``R`` is valid and will not take its last issue cycle at the
+next edge: either ``c < n - 1``, or ``R`` is a store that holds no reservation and the unreserved count after this edge
+is zero. Every stage from the queue read to the rank register advances only while ``hold`` is low, through clock gate
+enables, and the queue macro's read enable is low while ``hold`` is high so that its output is kept. The store test
+uses the buffer's counts after the same edge, so a beat accepted at that edge counts.
+
+The store buffer has four 1,024-bit entries. ``st_ready`` is a register, high when at most two beats are held after the
+edge, so that a beat can always be taken and stores stream at one a cycle when data is offered ahead of need.
+
+The conflict counter adds one for every issue cycle with ``c > 0``.
+
+Partition
+~~~~~~~~~
+
+A command registered at edge 11 writes or reads the SRAMs at edge 12. For a write, each element ``e`` takes the data of
+the highest lane in ``cmd_lanes`` whose offset is ``e``, and its macro is written under a full mask if any lane names it.
+For a read, all eight macros are read, and each lane selects its element by its offset at edge 13. The response register
+loads every cycle: data only in lanes that were read, zero elsewhere. ``cmd_wdata`` is taken into its register only when
+``cmd_valid`` and ``cmd_write`` are high, behind a clock gate.
+
+Result
+~~~~~~
+
+The sideband leaves the issue register with every issue cycle and is delayed by three registers to meet the responses.
+The result register loads the OR of the four responses at a first cycle and ORs them in at later cycles. ``res_valid``
+is the delayed last-cycle flag. ``res_lanes`` collects ``rsp_lanes`` in the same way. ``res_valid`` is never taken from
+``rsp_valid``, so requests with no bank command still produce their beat.
+
+Clocks, resets and modes
+------------------------
+
+========= =========== =========================== ============= ================
+Clock     Port        Functional                  Scan shift    Uncertainty
+                                                                setup / hold
+========= =========== =========================== ============= ================
+``clk``   ``clk``     1.0 ns                      10 ns         30 ps / 10 ps
+``hclk``  ``hclk``    2.0 ns, asynchronous to     10 ns         60 ps / 10 ps
+                      ``clk``
+========= =========== =========================== ============= ================
+
+The modes are ``func`` and ``shift``. ``hresetn`` is timed as a synchronous input of ``hclk`` with 1.0 ns of input
+delay, so the AHB registers leave reset at the first ``hclk`` edge after it rises, and that edge's transfer is taken.
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in ``clk``, bounded by
+``set_max_delay 1.0`` as an asynchronous input. Registers use synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. The synchronizer's asynchronously cleared output also gates ``req_ready``, ``st_ready`` and
+``res_valid``, so none is high in a cycle with ``rst_n`` low. The partitions get their reset from a top register.
+
+Values cross between the domains only by toggle handshakes with held data: the bound into ``clk``, the fault clear into
+``clk``, and one snapshot of the fault record and the conflict counter into ``hclk``. Either reset clears both ends of
+every handshake, so each reset is also synchronized into the other domain. After either reset ends, the ``hclk`` side
+sends the bound again, and ``req_ready`` stays low until the core holds the bound that the register shows. A write of
+BOUND or of a FAULT clear holds ``hreadyout`` low until the core acknowledges, and gets an ERROR while the core is in
+reset.
+
+Synchronizers are two-flop cells behind ``gsu_sync``, clock gates are ``ICGx*`` cells behind ``gsu_clock_gate`` with
+their test enable on ``scan_en``, and the SRAMs are behind ``gsu_sram_64x64`` and ``gsu_sram_128x64``.
+
+Scan is full scan with chains of at most 400 flops, separate for each clock domain. Each partition has eight chains,
+brought out to top-level scan ports 8b to 8b+7. The top has 30 chains in ``clk`` and two in ``hclk``.
