@@ -21,7 +21,16 @@ signoff-function:
 	signoff run signoff/gsu.toml --only lock,design,bench --out $(BUILD)/signoff/ci-gsu
 	signoff run signoff/gsu_bank.toml --only lock,design --out $(BUILD)/signoff/ci-gsu_bank
 
+# floorplan and scan targets of the placed levels
+bank-floorplan-check:
+	LEVEL=gsu_bank DATABASE=$(BUILD)/gsu_bank/results/asap7/gsu_bank/base/3_place.odb \
+	CONFIG=flow/gsu_bank/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+top-floorplan-check:
+	LEVEL=gsu DATABASE=$(BUILD)/gsu/results/asap7/gsu/base/3_place.odb \
+	CONFIG=flow/gsu/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
 test:
 	bash scripts/ci_checks.sh
 
-.PHONY: help test signoff-function
+.PHONY: help test signoff-function bank-floorplan-check top-floorplan-check

@@ -1,0 +1,192 @@
+// Bank partition: 8 KB of the unit's memory in eight 128x64 macros
+//
+// A command is registered at the spine edge, writes or reads the macros at the next edge, and its
+// response is registered at the edge after that. A write gives each element of the line the data of
+// the highest lane that names it, and a read scatters the words to the lanes that named them. The
+// response register loads every cycle with zero in every lane that was not read, so the top level
+// merges the four partitions with a plain OR.
+module gsu_bank
+  import gsu_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         cmd_valid,
+  input  logic                         cmd_write,
+  input  logic [LINE_BITS-1:0]         cmd_line,
+  input  logic [LANES-1:0]             cmd_lanes,
+  input  logic [LANES*OFFSET_BITS-1:0] cmd_offset,
+  input  logic [LANES*ELEM_BITS-1:0]   cmd_wdata,
+  output logic                         rsp_valid,
+  output logic [LANES-1:0]             rsp_lanes,
+  output logic [LANES*ELEM_BITS-1:0]   rsp_data,
+  input  logic                         scan_en,
+  // Scan is inserted by the flow, which connects the chains to these ports.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [BANK_SCAN_CHAINS-1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [BANK_SCAN_CHAINS-1:0]  scan_out
+);
+
+  localparam int WORD_BITS = $clog2(BANK_MACRO_WORDS);
+  localparam int MACRO_BITS = $clog2(BANK_MACROS);
+  localparam int GROUP_BITS = MACRO_BITS - OFFSET_BITS;
+  localparam int GROUPS = BANK_MACROS / LINE_ELEMS;
+
+  assign scan_out = '0;
+
+  // command registers
+  logic                         cmd_valid_q;
+  logic                         cmd_write_q;
+  logic [LINE_BITS-1:0]         cmd_line_q;
+  logic [LANES-1:0]             cmd_lanes_q;
+  logic [LANES*OFFSET_BITS-1:0] cmd_offset_q;
+  logic [LANES*ELEM_BITS-1:0]   cmd_wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_q <= 1'b0;
+    end else begin
+      cmd_valid_q <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_write_q <= cmd_write;
+    cmd_line_q <= cmd_line;
+    cmd_lanes_q <= cmd_lanes;
+    cmd_offset_q <= cmd_offset;
+  end
+
+  // store data, clocked only for writes
+  logic wdata_enable;
+
+  assign wdata_enable = cmd_valid & cmd_write;
+
+  // One gate per lane keeps each gated clock net within the lane's slice of the spine edge.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_wdata
+    logic                 wdata_clk;
+    logic [ELEM_BITS-1:0] wdata_q;
+
+    gsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wdata_enable),
+      .test_enable (scan_en),
+      .gated_clk   (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      wdata_q <= cmd_wdata[lane*ELEM_BITS +: ELEM_BITS];
+    end
+
+    assign cmd_wdata_q[lane*ELEM_BITS +: ELEM_BITS] = wdata_q;
+  end
+
+  // element select for writes
+  logic [LINE_ELEMS-1:0]           element_named;
+  logic [LINE_ELEMS*ELEM_BITS-1:0] element_data;
+
+  gsu_bank_write_select u_write_select (
+    .lanes         (cmd_lanes_q),
+    .offset        (cmd_offset_q),
+    .lane_data     (cmd_wdata_q),
+    .element_named (element_named),
+    .element_data  (element_data)
+  );
+
+  // macro of each lane's element
+  logic [GROUPS-1:0]           group_selected;
+  logic [LANES*MACRO_BITS-1:0] lane_macro;
+
+  if (GROUP_BITS == 0) begin : g_one_group
+    assign group_selected = 1'b1;
+    assign lane_macro = cmd_offset_q;
+  end else begin : g_groups
+    logic [GROUP_BITS-1:0] line_group;
+
+    // With short lines the top line bits pick the group of macros, and the rest address the word.
+    assign line_group = cmd_line_q[LINE_BITS-1:WORD_BITS];
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign group_selected[group] = line_group == GROUP_BITS'(group);
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign lane_macro[lane*MACRO_BITS +: MACRO_BITS] = {line_group, cmd_offset_q[lane*OFFSET_BITS +: OFFSET_BITS]};
+    end
+  end
+
+  // macros
+  logic                             mem_write;
+  logic                             mem_read;
+  logic [WORD_BITS-1:0]             mem_address;
+  logic [BANK_MACROS*ELEM_BITS-1:0] macro_data;
+
+  assign mem_write = cmd_valid_q & cmd_write_q;
+  assign mem_read = cmd_valid_q & ~cmd_write_q;
+  assign mem_address = cmd_line_q[WORD_BITS-1:0];
+
+  for (genvar m = 0; m < BANK_MACROS; m++) begin : g_macro
+    gsu_sram_128x64 u_sram (
+      .clk           (clk),
+      .read_enable   (mem_read),
+      .read_address  (mem_address),
+      .read_data     (macro_data[m*ELEM_BITS +: ELEM_BITS]),
+      .write_enable  (mem_write & element_named[m % LINE_ELEMS] & group_selected[m / LINE_ELEMS]),
+      .write_address (mem_address),
+      .write_data    (element_data[(m % LINE_ELEMS)*ELEM_BITS +: ELEM_BITS]),
+      .write_mask    ({ELEM_BITS{1'b1}})
+    );
+  end
+
+  // memory stage registers
+  logic                        mem_valid_q;
+  logic                        mem_read_q;
+  logic [LANES-1:0]            mem_lanes_q;
+  logic [LANES*MACRO_BITS-1:0] mem_lane_macro_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_valid_q <= 1'b0;
+      mem_lanes_q <= '0;
+    end else begin
+      mem_valid_q <= cmd_valid_q;
+      mem_lanes_q <= cmd_lanes_q & {LANES{cmd_valid_q}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_read_q <= mem_read;
+    mem_lane_macro_q <= lane_macro;
+  end
+
+  // read scatter
+  logic [LANES-1:0]           lane_read;
+  logic [LANES*ELEM_BITS-1:0] lane_data;
+
+  // The reset goes into the lane selects, which clears the response data without a reset gate on
+  // each of its 1,024 flops.
+  assign lane_read = mem_lanes_q & {LANES{mem_read_q & rst_n}};
+
+  gsu_bank_scatter u_scatter (
+    .lane_read  (lane_read),
+    .lane_macro (mem_lane_macro_q),
+    .macro_data (macro_data),
+    .lane_data  (lane_data)
+  );
+
+  // response registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_lanes <= '0;
+    end else begin
+      rsp_valid <= mem_valid_q;
+      rsp_lanes <= mem_lanes_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_data <= lane_data;
+  end
+
+endmodule
