@@ -27,6 +27,15 @@ package gsu_pkg;
   localparam int QUEUE_MACROS = 5;
   localparam int STORE_ENTRIES = 4;
 
+  // queue entry {store, tag, faulting, active, base, index}
+  localparam int ENTRY_INDEX_LSB = 0;
+  localparam int ENTRY_BASE_LSB = ENTRY_INDEX_LSB + LANES * INDEX_BITS;
+  localparam int ENTRY_ACTIVE_LSB = ENTRY_BASE_LSB + ADDR_BITS;
+  localparam int ENTRY_FAULTING_LSB = ENTRY_ACTIVE_LSB + LANES;
+  localparam int ENTRY_TAG_LSB = ENTRY_FAULTING_LSB + LANES;
+  localparam int ENTRY_STORE_BIT = ENTRY_TAG_LSB + TAG_BITS;
+  localparam int ENTRY_BITS = ENTRY_STORE_BIT + 1;
+
   // scan
   localparam int BANK_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = 64;
