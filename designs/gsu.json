@@ -37,7 +37,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=basic",
+      "+test=stream",
+      "+test=gather",
+      "+test=store_data",
+      "+test=queue_full",
+      "+test=lanes",
+      "+test=bound",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/gsu_model.py",
