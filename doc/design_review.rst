@@ -115,7 +115,9 @@ case, and its state on the design as it stands.
      - A two-entry store buffer holds each beat for three cycles, so stores stream at two thirds of a store per cycle
        at best.
      - high
-     - Four entries, with ``st_ready`` a register that is high while at most two beats are held.
+     - Three entries, with ``st_ready`` a register that is high while at most two beats are held after the edge,
+       counting the release at that edge. The issue model showed that a fourth entry would never fill under this
+       rule.
      - pending
    * - 18
      - A bound written while requests wait in the queue applied to requests accepted before the write, and a request

@@ -57,7 +57,7 @@ Signal          Dir   Width   Meaning
 
 Store data beats are taken in order, and the i-th accepted beat belongs to the i-th accepted store request, including a
 store that has no active lane. The port is decoupled from the request port. A beat may be accepted before its store
-request (up to four beats are held) or any number of cycles after it. The sender must never make the store data
+request (up to three beats are held) or any number of cycles after it. The sender must never make the store data
 handshake wait for the request handshake, or the reverse. A store does not reach the memory until its beat has been
 accepted, and requests behind a store wait for it. Lanes that are not active ignore their data.
 
@@ -102,8 +102,9 @@ A load accepted with the unit idle and with ``n`` of 1 has its result beat 14 cy
 been accepted, and has ``res_valid`` 14 cycles after the later of the two handshakes if its data came late.
 
 The queue holds 64 requests. While the issue stage is stalled (for example by a store whose data has not come), at
-least 64 and at most 80 further requests are accepted before ``req_ready`` falls. ``st_ready`` is high whenever fewer
-than three beats are held, so data offered ahead of need streams at one beat per cycle.
+least 64 and at most 80 further requests are accepted before ``req_ready`` falls. ``st_ready`` is high in a cycle when at
+most two beats are held after the edge that starts it, counting that edge's take and release, so data offered ahead of
+need streams at one beat per cycle.
 
 AHB-Lite slave (south edge, ``hclk``)
 -------------------------------------
@@ -145,8 +146,11 @@ Offset      Name       Access Reset     Fields
 BOUND
    A write takes effect in the core before its data phase ends, because ``hreadyout`` is held low until the core
    acknowledges the new value. A request accepted after that edge is checked against the new bound. Requests accepted
-   earlier keep the result of the check against the bound they saw, wherever they are in the queue. A write while the
-   core is in reset (STATUS[0] low) gets an ERROR and has no effect.
+   earlier keep the result of the check against the bound they saw, wherever they are in the queue. A write gets an
+   ERROR and has no effect if the core is in reset, or enters reset, before the acknowledge arrives. Note that the
+   core can enter reset after it has taken the value and before its acknowledge reaches ``hclk``. The write then
+   completes OKAY, and the core gets the value again by the resend after its reset. A write in the cycles after
+   ``hresetn`` rises waits until the core holds the resent bound, and is then carried out.
 
 FAULT
    The core records the first faulting request: its tag, the lowest faulting lane and that lane's index. Later faults

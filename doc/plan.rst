@@ -40,7 +40,7 @@ Edge   Stage             Module            Function
 ====== ================= ================= ===========================================================================
 0      accept            ``gsu_req_in``    request input register at the west edge
 1      check, queue      ``gsu_req_in``,   per-lane bound compare on the index, fault record, write of the entry
-       write             ``gsu_queue``     (index 256, base 12, active 16, faulting 16, tag 8, store 1) to the tail
+       write             ``gsu_queue``     (index 256, base 12, active 16, faulting 16, tag 8, store 1; 309 bits) to the tail
 2      queue read        ``gsu_queue``     macro read of the head entry
 3      key               ``gsu_key``       per-lane adder and key ``{inactive, bank, line}`` with the lane tag
                                            ``{lane, offset}``
@@ -57,7 +57,7 @@ Edge   Stage             Module            Function
 
 The bound compare was moved ahead of the queue so that the order of a bound write and a request is set by their
 handshakes, as a user expects. A request accepted after the write's data phase ends sees the new bound, and requests
-already queued keep the check they had. The entry holds active and faulting lane masks (313 of 320 bits) in place of the
+already queued keep the check they had. The entry holds active and faulting lane masks (309 of the five macros' 320 bits) in place of the
 request's mask.
 
 The sort carries the 10-bit key and the 7-bit lane tag, never the data. Inactive lanes sort last. After the sort, the
@@ -85,8 +85,10 @@ is zero. Every stage from the queue read to the rank register advances only whil
 enables, and the queue macro's read enable is low while ``hold`` is high so that its output is kept. The store test
 uses the buffer's counts after the same edge, so a beat accepted at that edge counts.
 
-The store buffer has four 1,024-bit entries. ``st_ready`` is a register, high when at most two beats are held after the
-edge, so that a beat can always be taken and stores stream at one a cycle when data is offered ahead of need.
+The store buffer has three 1,024-bit entries. ``st_ready`` is a register, high when at most two beats are held after the
+edge. In a stream of stores with ``n`` of 1, a beat is held from the edge before its store's rank cycle to the edge after
+its issue cycle, so two beats are held after every edge and a third can always be taken. Stores then stream at one a
+cycle when data is offered ahead of need, and a fourth entry would never fill.
 
 The conflict counter adds one for every issue cycle with ``c > 0``.
 

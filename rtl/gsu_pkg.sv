@@ -25,7 +25,7 @@ package gsu_pkg;
   // queue and store data
   localparam int QUEUE_DEPTH = 64;
   localparam int QUEUE_MACROS = 5;
-  localparam int STORE_ENTRIES = 4;
+  localparam int STORE_ENTRIES = 3;
 
   // queue entry {store, tag, faulting, active, base, index}
   localparam int ENTRY_INDEX_LSB = 0;
