@@ -62,10 +62,12 @@ module gsu_bank
 
   assign wdata_enable = cmd_valid & cmd_write;
 
-  // One gate per lane keeps each gated clock net within the lane's slice of the spine edge.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_wdata
-    logic                 wdata_clk;
-    logic [ELEM_BITS-1:0] wdata_q;
+  // The data pins are ordered by bit, so each gate takes four bit positions of all 16 lanes. Its
+  // 64 flops then sit together on one stretch of the spine edge.
+  localparam int GATE_BITS = 4;
+
+  for (genvar group = 0; group < ELEM_BITS / GATE_BITS; group++) begin : g_wdata
+    logic wdata_clk;
 
     gsu_clock_gate u_gate (
       .clk         (clk),
@@ -74,11 +76,15 @@ module gsu_bank
       .gated_clk   (wdata_clk)
     );
 
-    always_ff @(posedge wdata_clk) begin
-      wdata_q <= cmd_wdata[lane*ELEM_BITS +: ELEM_BITS];
-    end
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [GATE_BITS-1:0] wdata_q;
 
-    assign cmd_wdata_q[lane*ELEM_BITS +: ELEM_BITS] = wdata_q;
+      always_ff @(posedge wdata_clk) begin
+        wdata_q <= cmd_wdata[lane*ELEM_BITS + group*GATE_BITS +: GATE_BITS];
+      end
+
+      assign cmd_wdata_q[lane*ELEM_BITS + group*GATE_BITS +: GATE_BITS] = wdata_q;
+    end
   end
 
   // element select for writes

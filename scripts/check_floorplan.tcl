@@ -277,10 +277,21 @@ foreach bterm [$block getBTerms] {
   set seen {}
   while {$net ne "NULL"} {
     set next "NULL"
+    set repeater "NULL"
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {$pin eq "SI"} {
         set next [$iterm getInst]
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $cell]} {
+        set repeater [$iterm getInst]
       }
+    }
+    # Port buffers and hold buffers sit between chain flops.
+    if {$next eq "NULL" && $repeater ne "NULL" && ![dict exists $seen [$repeater getName]]} {
+      dict set seen [$repeater getName] 1
+      set net [[$repeater findITerm Y] getNet]
+      continue
     }
     if {$next eq "NULL" || [dict exists $seen [$next getName]]} break
     dict set seen [$next getName] 1

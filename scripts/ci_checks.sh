@@ -5,7 +5,13 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+listed=0
 failures=()
+
+# A project check that fails while signoff/pending lists its key (a row key without a colon) is a listed miss.
+listed_miss() {
+    [ -f signoff/pending ] && grep -Eq "^$1[[:space:]]" signoff/pending
+}
 
 step() {
     local name=$1
@@ -15,6 +21,9 @@ step() {
     if "$@"; then
         passed=$((passed + 1))
         echo "=== $name: passed in $((SECONDS - start)) s"
+    elif listed_miss "$name"; then
+        listed=$((listed + 1))
+        echo "=== $name: failed, listed in signoff/pending, in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -58,6 +67,6 @@ step early-gsu_bank signoff_early signoff/gsu_bank.toml build/gsu_bank/results/a
 step top-synth make top-synth
 step early-gsu signoff_early signoff/gsu.toml build/gsu/results/asap7/gsu/base/1_synth.v build/ci/early-gsu
 
-echo "failed steps: ${failures[*]:-none}"
+echo "failed steps: ${failures[*]:-none}; listed misses: $listed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -17,3 +17,48 @@ sdc = ["flow/gsu_bank/shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# port budgets of the partition, derived in the plan
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.02, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cmd_valid", "cmd_write", "cmd_line*", "cmd_lanes*", "cmd_offset*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.02, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cmd_wdata*"]
+modes = ["func"]
+input_ns = [0.02, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rsp_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# project checks, each seen to fail on a planted fault
+[[fault]]
+name = "rotated_sram"
+build = "DATABASE=build/gsu_bank/results/asap7/gsu_bank/base/3_place.odb openroad -exit -no_init tests/faults/rotate_sram.tcl"
+command = "make bank-floorplan-check"
+says = "FAIL macro_orientation"
+needs = ["build/gsu_bank/results/asap7/gsu_bank/base/3_place.odb"]

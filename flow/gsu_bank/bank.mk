@@ -1,0 +1,35 @@
+# Bank partition through ORFS, from the repository root into build/gsu_bank
+
+# DFFHQx4 has no scan twin, so synthesis must not use it, and the SDFH flops stay free so that
+# repair can size them once they are swapped in. The platform overwrites DONT_USE_CELLS from its
+# own file, which only a command-line value survives.
+BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/gsu_bank/config.mk \
+	WORK_HOME=build/gsu_bank \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(BANK_DONT_USE)'
+
+BANK_RESULTS = build/gsu_bank/results/asap7/gsu_bank/base
+
+.PHONY: bank-synth bank-floorplan bank-place
+.PHONY: bank-floorplan-again bank-place-again
+
+bank-synth:
+	$(BANK_FLOW) synth
+
+bank-floorplan:
+	$(BANK_FLOW) floorplan
+
+# 3_place.odb is the database that the clock tree step reads, and 3_6 holds the post-placement
+# repair on top of it.
+bank-place:
+	$(BANK_FLOW) place place_repair_timing
+
+# Rerun a stage from the previous stage's saved database, whatever make thinks is up to date.
+bank-floorplan-again: $(BANK_RESULTS)/1_synth.odb
+	$(BANK_FLOW) do-floorplan
+
+bank-place-again: $(BANK_RESULTS)/2_floorplan.odb
+	$(BANK_FLOW) do-place do-3_6_place_repair_timing

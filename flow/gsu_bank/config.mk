@@ -1,0 +1,58 @@
+# ORFS configuration of the bank partition, read from the repository root
+
+export DESIGN_NAME = gsu_bank
+export DESIGN_NICKNAME = gsu_bank
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/gsu_bank.json'))['files']))")
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = flow/gsu_bank/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# timing corners, with the SRAM view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: 126.144 x 81.0 um, 300 rows, core two rows in from every edge
+export DIE_AREA = 0 0 126.144 81.0
+export CORE_AREA = 0.54 0.54 125.604 80.46
+export FOOTPRINT_TCL = flow/gsu_bank/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/lib/scan_swap.tcl
+# The row halo beside the SRAMs is half a channel, so tapcell cuts every row out of the pin
+# channels and no cell, tap or endcap can stand in them.
+export MACRO_ROWS_HALO_X = 7.3
+export MACRO_ROWS_HALO_Y = 1.08
+export MAX_ROUTING_LAYER = M5
+
+# One tie cell drives every constant macro pin (the write masks). A tie for each of the 512 pins
+# would have to stand beside its pin, inside the SRAM pin channels.
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+# power grid
+export PDN_TCL = flow/gsu_bank/pdn.tcl
+export SUPPLY_STRAP_PITCH = 5.4
+export SUPPLY_STRAP_OFFSET = 2.7
+
+# placement
+# The cells take 52% of the free rows, and 0.62 spreads them over about 85% of them.
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
+
+# Repair drops the buffers of nets that reach several SRAMs (read enable, addresses) at their
+# pins near the top of the macros, up to 33 um above the nearest row, so legalization may move a
+# cell that far.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {27 40}
+
+# clock tree and later repair
+# Flat timing reads hold inside a partition a few ps worse than the partition alone.
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,69 @@
+gsu_bank through global placement
+=================================
+
+The partition was taken through synthesis, floorplan, global placement, placement repair and the
+post-placement timing repair of ORFS (``make bank-place``) at the 1.0 ns clock, with the slow and
+fast corners loaded. Timing below is read at SS in functional mode with ideal clocks, from the
+functional SDC itself. Six runs decided the present settings.
+
+.. image:: place.png
+
+SRAMs are grey, flops blue, logic green, buffers orange, clock gates and pins red. The pin
+channels between the SRAM pairs hold no rows. The store-data flops sit on the pins along the
+south edge, and the response flops form a second band between the write select below and the
+read scatter above.
+
+Runs
+----
+
+In the first run the flow read the functional SDC, which holds ``scan_en`` low by case
+analysis. The resizer takes a held net as constant, so the enable of all 2,204 scan flops and 16
+clock gates was left as one unbuffered net::
+
+   rsp_data[381]$_DFF_P_/SE              320.00 11252.35 -10932.35 (VIOLATED)
+
+The scan swap now frees ``scan_en`` for the rest of the flow, and the chains are stitched after
+global placement. The second run was clean electrically, but every one of the 200 worst endpoints
+was a ``rsp_data`` register reached from ``rst_n``, at -0.6 ps after repair. The reset is folded
+into the lane read selects, so it passes the select decode, a fan-out of 64 and the 8-way AND-OR
+of the scatter, about 340 ps at SS. The reset port now has its own budget of 400 ps (the top
+drives it from a register of its own, which needs about 270 ps), and the scan flops are no
+longer barred from resizing. In the sixth run that path reads::
+
+   400.00  400.00 ^ input external delay
+   ...
+   846.07   data arrival time
+    90.55   slack (MET)
+
+The third run kept the channels free with soft blockages, and seven buffers of the SRAM read
+enable, the write-mask tie and their like were legalized into channel rows. Hard blockages then
+stopped detailed placement twice: the read-enable buffers are dropped at their pins near the top
+of the macros, 32 um above the nearest row (DPL-0036), and once they could move that far the
+endcaps left in the blocked channel rows failed the row check (DPL-0033). The row halo beside the
+SRAMs is now half a channel wide, so the channels have no rows at all, and legalization may move a
+cell 40 um vertically.
+
+===== ================================================= ========= ======== ============ ======== ===========
+Run   Change                                            WNS (ps)  TNS (ps) Slew misses  Cells    Utilization
+===== ================================================= ========= ======== ============ ======== ===========
+1     first placement                                   -0.59     -1.47    2,222        19,746   50.4%
+2     ``scan_en`` free in the flow, chains stitched     -0.63     -1.43    0            19,874   50.6%
+3     ``rst_n`` budget 400 ps, SDFH sizing allowed      +52.6     0        0            19,658   50.3%
+4, 5  hard channel blockages                            failed in detailed placement
+6     no rows in the channels, wider legalization       +62.1     0        0            19,672   50.0%
+===== ================================================= ========= ======== ============ ======== ===========
+
+Cells exclude taps and macros, and utilization counts cells, taps and macros over the core. The
+worst path of run 6 is the last flop of scan chain 0 to ``scan_out[0]``, timed here with the
+response budget. A trial global route of run 6 on M2 to M5 ended with no overflow, using 48% of
+the derated resources (M2 52%, M3 49%, M4 50%, M5 39%).
+
+Not yet checked
+---------------
+
+No clock tree was built, so every figure above is for ideal clocks, and hold was only read at FF
+with ideal clocks. Detailed routing, extraction and the static IR drop were not run. The SRAM
+timing rests on the kit's typical-only view, so its paths are estimates. An early sign-off run on
+the placed database, with port entries that follow these SDCs, failed only one item in each
+mode: ``clk`` has no driving cell in either SDC. The floorplan check of CI finds no chain,
+because it does not follow the buffer at each scan port.
