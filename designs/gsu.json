@@ -21,6 +21,7 @@
     "rtl/gsu_result.sv",
     "rtl/gsu_core_regs.sv",
     "rtl/gsu_ahb.sv",
+    "rtl/gsu_regs.sv",
     "rtl/gsu.sv"
   ],
   "inc": [],
@@ -53,7 +54,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/gsu_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "gsu_bank"],
   "platform": "asap7",
   "flow": {"config": "flow/gsu/config.mk", "sdc": ["flow/gsu/func.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -98,8 +98,10 @@ active lanes name in any one bank, and at least 1. A bank is ``address[4:3]`` an
 every request has ``n`` of 1, and each further line in the busiest bank adds one cycle.
 
 A load accepted with the unit idle and with ``n`` of 1 has its result beat 14 cycles later: accepted at edge 0,
-``res_valid`` is high after edge 14. The specification's limit is 18 cycles. A store behaves the same once its data has
-been accepted, and has ``res_valid`` 14 cycles after the later of the two handshakes if its data came late.
+``res_valid`` is high after edge 14. The specification's limit is 18 cycles. A store whose data beat is already
+held behaves the same. A store whose beat comes late waits at the rank stage, and requests behind it wait too. Its
+``res_valid`` is high 5 cycles after the edge that accepts the beat, or 14 cycles after its own acceptance, whichever
+is later.
 
 The queue holds 64 requests. While the issue stage is stalled (for example by a store whose data has not come), at
 least 64 and at most 80 further requests are accepted before ``req_ready`` falls. ``st_ready`` is high in a cycle when at
@@ -164,7 +166,9 @@ CONFLICTS
    core by a few cycles. It reads zero after either reset until the core sends its first copy.
 
 STATUS
-   Bit 0 is high when the core is out of reset and holds the bound that BOUND shows. ``req_ready`` is low while it is low.
+   Bit 0 is high when the core holds the bound that BOUND shows and no bound transfer is in progress, so it is low
+   during a BOUND write as well as after either reset until the resent bound has reached the core. ``req_ready`` is low
+   from either reset until the core holds the resent bound.
 
 Resets
 ------
@@ -175,7 +179,7 @@ Resets
    store data beats are dropped without result beats. A store that was in flight may or may not have been written. The
    fault record and the conflict counter are cleared in the core, and FAULT and CONFLICTS read zero from the first
    ``hclk`` edge after the core reset reaches ``hclk`` until the core sends new copies. BOUND keeps its value and is sent
-   to the core again, and ``req_ready`` rises only when the core holds it. AHB writes to BOUND or FAULT in this time get an
+   to the core again, and ``req_ready`` rises only when the core holds it. A BOUND write or a FAULT clear in this time gets an
    ERROR. Reads are answered.
 
 ``hresetn`` alone (AHB reset)

@@ -140,3 +140,61 @@ their test enable on ``scan_en``, and the SRAMs are behind ``gsu_sram_64x64`` an
 
 Scan is full scan with chains of at most 400 flops, separate for each clock domain. Each partition has eight chains,
 brought out to top-level scan ports 8b to 8b+7. The top has 30 chains in ``clk`` and two in ``hclk``.
+
+Partition floorplan
+-------------------
+
+The partition is 126.144 x 81.0 um (300 rows of 0.27 um, an even count so that the mirrored copies keep their rails),
+with the core two rows in from every edge (125.064 x 79.92 um, 9,995 um2). In its own coordinates the spine is to the
+south, and every pin is on the south edge.
+
+The eight SRAMs (8.36 x 33.6 um, every pin on M4 along one long side) stand along the far edge, away from the spine,
+in four pairs. Each pair is an MY macro on the west and an R0 macro on the east, so that their pin sides face a shared
+channel. The pairs repeat every 31.266 um and touch back to back, which leaves 14.55 um for each channel, and the
+macros' bottom edge is at 46.848 um, on the M4 grid, so the macro pins lie on M4 tracks. Each channel carries about 420
+pins (two macros of 7 + 7 + 64 + 64 + 64 + 4 signals), so it has no rows, and soft blockages keep the placer's cells out
+of it. Facing the macros to the spine instead would need them turned R90, or 269 um of edge.
+
+The 2,157 signal pins are ordered by bit, not by lane. For each bit position b, bit b of the 16 lanes of ``cmd_wdata``
+sits next to bit b of the 16 lanes of ``rsp_data``, so the write select and the read scatter of one bit stay local. Cut
+at mid-width, a lane-sliced order would make every lane's data cross to the macros and back, 1,024 to 1,536 wires
+against about 990 free M4 tracks in the 47 um below the macros. With the bit order only the eight elements of each bit
+cross, about 512 wires. The control pins and ``clk`` sit in the middle of the edge (``clk`` on M5 at x = 63.084 um).
+Pins use every second track of M3 (1,279 pins) and of M5 (878 pins), keep a free track beside each M5 supply strap, and
+average 0.057 um apart. Lane k's pins line up in x in all four copies, because the south copies are mirrored about x.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The first synthesis (8 elements a line) gave 19,639 cells and 2,512 um2 of standard cells: 2,204 flops, 12,581 logic
+cells, 1,276 inverters, 3,560 buffers and 16 clock gates. With 4 elements a line it gave 15,563 cells and 2,049 um2, so
+``LINE_ELEMS`` stays at 8, the value nearest the 26,000 cells that the plan expected. After the swap to scan flops
+(0.3645 um2 each in place of 0.2916) and placement, the partition holds 19,672 cells, 756 taps and 2,247 um2 of SRAM,
+and its utilization is 50.0% of the core against the starting 52%. The plan's estimate of 3,100 um2 of cells was high,
+because the 512-bit write select and the 1,024-bit scatter map to AND-OR cells of 0.11 to 0.13 um2 each.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is timed from the mean clock arrival at the partition's registers. A path across the boundary
+must fit one cycle at SS with 5% OCV, which is 970 ps after the 30 ps setup uncertainty, and the port delay splits it
+between the top and the partition. We size the top's side as a register driving a wire with a BUFx4 repeater about
+every 37 um. At SS with OCV the register costs about 125 ps and each segment about 57 ps, so 100 um of spine takes
+about 270 ps and 260 um about 510 ps. The partition's side was measured on the placed partition.
+
+==================================== ======================= ========== ========== =========== =====================
+Ports                                Top end                 Top path   Budget     Partition   Partition path
+                                                                                   share
+==================================== ======================= ========== ========== =========== =====================
+``rst_n``                            reset register, 100 um  270 ps     400 in     570 ps      490 ps (read selects)
+``cmd_valid`` ``cmd_write``          issue register at mid-  270 ps     600 in     370 ps      170 ps (gate enable)
+``cmd_line`` ``cmd_lanes``           spine, 100 um
+``cmd_offset``
+``cmd_wdata``                        store buffer head at    510 ps     650 in     320 ps      75 ps
+                                     the west end, 260 um
+``rsp_valid`` ``rsp_lanes``          merge and result        515 ps     600 out    370 ps      215 ps
+``rsp_data``                         register, 260 um
+==================================== ======================= ========== ========== =========== =====================
+
+Hold budgets are 20 ps on inputs and 0 on outputs. The top's quickest path to a pin, a register and one buffer, is about
+55 ps at FF, so 20 ps leaves margin. In shift mode the scan ports take 1.0 ns in and out, as at the top.

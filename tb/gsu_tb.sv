@@ -1,11 +1,242 @@
 // Self-checking top-level testbench of the gather-scatter combining unit
 `timescale 1ns/1ps
 
-module gsu_tb;
+package gsu_tb_pkg;
 
   localparam int LANES = 16;
   localparam int ELEMENTS = 4096;
+
+  // request shapes
+  localparam int UNIT = 0;
+  localparam int SPREAD = 1;
+  localparam int CONFLICT = 2;
+  localparam int SCATTERED = 3;
+  localparam int LOCAL = 4;
+
+  // store data patterns
+  localparam logic [1:0] RANDOM = 2'd0;
+  localparam logic [1:0] SAME = 2'd1;
+  localparam logic [1:0] HALVES = 2'd2;
+
+  // records
+  typedef struct packed {
+    logic         store;
+    logic [7:0]   tag;
+    logic [15:0]  base;
+    logic [15:0]  mask;
+    logic [255:0] index;
+    logic [31:0]  gap;
+    logic [31:0]  ordinal;
+  } request_t;
+
+  // beat data is made when it is first offered
+  typedef struct packed {
+    logic [1:0]    pattern;
+    logic [63:0]   word;
+    logic          ahead;
+    logic [31:0]   delay;
+    logic [31:0]   ordinal;
+  } beat_t;
+
+  // Kept in a class because a module's functions are copied into every caller when the bench is
+  // verilated, while a class's are called, and the copies made the test process too large to compile
+  class stimulus;
+
+    static function logic [11:0] element(input logic [15:0] base, input logic [255:0] index, input int lane);
+      logic [16:0] sum;
+      sum = base + index[16 * lane +: 16];
+      return sum[11:0];
+    endfunction
+
+    static function int issue_cycles(input logic [15:0] base, input logic [255:0] index, input logic [15:0] active);
+      logic [127:0] lines [0:3];
+      logic [11:0] address;
+      int most;
+      int count;
+      for (int bank = 0; bank < 4; bank++) lines[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (active[lane]) begin
+          address = element(base, index, lane);
+          lines[address[4:3]][address[11:5]] = 1'b1;
+        end
+      end
+      most = 1;
+      for (int bank = 0; bank < 4; bank++) begin
+        count = $countones(lines[bank]);
+        if (count > most) most = count;
+      end
+      return most;
+    endfunction
+
+    static function logic [1023:0] random_beat();
+      logic [1023:0] data;
+      for (int word = 0; word < 32; word++) data[32 * word +: 32] = $urandom;
+      return data;
+    endfunction
+
+    static function logic [255:0] unit_index(input int first);
+      logic [255:0] index;
+      for (int lane = 0; lane < LANES; lane++) index[16 * lane +: 16] = first + lane;
+      return index;
+    endfunction
+
+    static function logic [1023:0] same_beat(input logic [63:0] word);
+      logic [1023:0] data;
+      for (int lane = 0; lane < LANES; lane++) data[64 * lane +: 64] = word;
+      return data;
+    endfunction
+
+    static function request_t pack_request(input bit store, input logic [7:0] tag, input logic [15:0] base,
+                                              input logic [15:0] mask, input logic [255:0] index, input int gap,
+                                              input int ordinal);
+      request_t request;
+      request.store = store;
+      request.tag = tag;
+      request.base = base;
+      request.mask = mask;
+      request.index = index;
+      request.gap = gap;
+      request.ordinal = ordinal;
+      return request;
+    endfunction
+
+    static function beat_t pack_beat(input logic [1:0] pattern, input logic [63:0] word, input int delay, input int ordinal);
+      beat_t beat;
+      beat.pattern = pattern;
+      beat.word = word;
+      beat.ahead = delay < 0;
+      beat.delay = delay < 0 ? 0 : delay;
+      beat.ordinal = ordinal;
+      return beat;
+    endfunction
+
+    static function int make_address(input int line, input int bank, input int offset);
+      return line * 32 + bank * 8 + offset;
+    endfunction
+
+    // Elements of one request shape, 12 bits a lane, all below limit
+    static function logic [191:0] shape_addresses(input int kind, input int lines, input int limit);
+      int address [0:LANES-1];
+      int top_line;
+      int first;
+      int bank;
+      int stride;
+      int chosen [0:LANES-1];
+      int spare [0:3];
+      int other;
+      int swap;
+      logic [191:0] packed_addresses;
+      top_line = limit / 32;
+      case (kind)
+        UNIT: begin
+          first = limit == ELEMENTS ? $urandom_range(ELEMENTS - 1, 0) : $urandom_range(limit - LANES, 0);
+          for (int lane = 0; lane < LANES; lane++) address[lane] = (first + lane) % ELEMENTS;
+        end
+        SPREAD: begin
+          for (int b = 0; b < 4; b++) spare[b] = $urandom_range(top_line - 1, 0);
+          for (int lane = 0; lane < LANES; lane++) begin
+            bank = $urandom_range(3, 0);
+            address[lane] = make_address(spare[bank], bank, $urandom_range(7, 0));
+          end
+        end
+        CONFLICT: begin
+          bank = $urandom_range(3, 0);
+          if (lines > top_line) lines = top_line;
+          first = $urandom_range(top_line - 1, 0);
+
+          // a prime stride gives distinct lines
+          stride = top_line % 37 == 0 ? 1 : 37;
+          for (int k = 0; k < lines; k++) chosen[k] = (first + k * stride) % top_line;
+          for (int b = 0; b < 4; b++) spare[b] = $urandom_range(top_line - 1, 0);
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lane < lines) begin
+              address[lane] = make_address(chosen[lane], bank, $urandom_range(7, 0));
+            end else begin
+              case ($urandom_range(3, 0))
+                0, 1: address[lane] = address[$urandom_range(lane - 1, 0)];
+                2: address[lane] = make_address(chosen[$urandom_range(lines - 1, 0)], bank, $urandom_range(7, 0));
+                default: begin
+                  other = (bank + $urandom_range(3, 1)) % 4;
+                  address[lane] = make_address(spare[other], other, $urandom_range(7, 0));
+                end
+              endcase
+            end
+          end
+          for (int lane = LANES - 1; lane > 0; lane--) begin
+            other = $urandom_range(lane, 0);
+            swap = address[lane];
+            address[lane] = address[other];
+            address[other] = swap;
+          end
+        end
+        SCATTERED: begin
+          for (int lane = 0; lane < LANES; lane++) address[lane] = $urandom_range(limit - 1, 0);
+        end
+        default: begin
+          first = $urandom_range(limit - 64, 0);
+          for (int lane = 0; lane < LANES; lane++) address[lane] = first + $urandom_range(63, 0);
+        end
+      endcase
+      for (int lane = 0; lane < LANES; lane++) packed_addresses[12 * lane +: 12] = address[lane];
+      return packed_addresses;
+    endfunction
+
+    // Base, mask and indices that reach the given elements with active indices below limit. Some
+    // requests get a partial mask, with random indices in the masked lanes, and some get faulting
+    // lanes at or above fault_floor.
+    static function logic [287:0] shape_lanes(input logic [191:0] addresses, input int limit, input bit full_mask,
+                                                 input int mask_percent, input int fault_percent, input int fault_floor);
+      logic [15:0] base;
+      logic [15:0] mask;
+      logic [255:0] index;
+      int value;
+      int headroom;
+      int ceiling;
+      int lane;
+      ceiling = limit > 65536 ? 65536 : limit;
+      base = limit >= ELEMENTS ? 16'($urandom) : 16'd0;
+      for (int k = 0; k < LANES; k++) begin
+        value = (int'(addresses[12 * k +: 12]) - base) & 12'hfff;
+        headroom = (ceiling - 1 - value) / ELEMENTS;
+        if (headroom > 0) value = value + ELEMENTS * $urandom_range(headroom, 0);
+        index[16 * k +: 16] = value;
+      end
+      mask = 16'hffff;
+      if (!full_mask && $urandom_range(99, 0) >= mask_percent) begin
+        mask = $urandom;
+        for (int k = 0; k < LANES; k++) if (!mask[k]) index[16 * k +: 16] = $urandom;
+      end
+      if (fault_floor <= 65535 && $urandom_range(99, 0) < fault_percent) begin
+        for (int count = $urandom_range(3, 1); count > 0; count--) begin
+          lane = $urandom_range(15, 0);
+          if (mask[lane]) index[16 * lane +: 16] = $urandom_range(65535, fault_floor);
+        end
+      end
+      return {base, mask, index};
+    endfunction
+
+    static function logic [255:0] line_index(input int line, input int bank, input logic [47:0] offsets);
+      logic [255:0] index;
+      for (int lane = 0; lane < LANES; lane++) begin
+        index[16 * lane +: 16] = make_address(line, bank, offsets[3 * lane +: 3]);
+      end
+      return index;
+    endfunction
+
+    static function logic [47:0] random_offsets();
+      return {$urandom, $urandom};
+    endfunction
+
+  endclass
+
+endpackage
+
+module gsu_tb;
+
+  import gsu_tb_pkg::*;
+
   localparam int LATENCY = 14;
+  localparam int BEAT_LATENCY = 5;
   localparam int QUEUE_MIN = 64;
   localparam int QUEUE_MAX = 80;
   localparam int RING = 1024;
@@ -21,22 +252,12 @@ module gsu_tb;
   localparam logic [2:0] WORD = 3'b010;
   localparam logic [2:0] DOUBLE = 3'b011;
 
-  // hclk rises 100 ps after a clk edge and every input changes 200 ps after its own clock edge, so a
-  // request can be offered in the first clk cycle after an AHB transfer ends
+  // hclk starts 100 ps after a clk edge and every input changes 200 ps after its own clock edge. The
+  // hclk half period is 1 ps over 1 ns, so hclk drifts against clk by a whole clk period every 500
+  // hclk cycles and the handshakes meet every phase.
   localparam real HCLK_PHASE = 0.6;
+  localparam real HCLK_HALF = 1.001;
   localparam real AHB_DRIVE = 0.2;
-
-  // request shapes
-  localparam int UNIT = 0;
-  localparam int SPREAD = 1;
-  localparam int CONFLICT = 2;
-  localparam int SCATTERED = 3;
-  localparam int LOCAL = 4;
-
-  // store data patterns
-  localparam logic [1:0] RANDOM = 2'd0;
-  localparam logic [1:0] SAME = 2'd1;
-  localparam logic [1:0] HALVES = 2'd2;
 
   // ports
   logic clk = 1'b0;
@@ -110,26 +331,6 @@ module gsu_tb;
     .scan_out(scan_out)
   );
 
-  // records
-  typedef struct packed {
-    logic         store;
-    logic [7:0]   tag;
-    logic [15:0]  base;
-    logic [15:0]  mask;
-    logic [255:0] index;
-    logic [31:0]  gap;
-    logic [31:0]  ordinal;
-  } request_t;
-
-  // beat data is made when it is first offered
-  typedef struct packed {
-    logic [1:0]    pattern;
-    logic [63:0]   word;
-    logic          ahead;
-    logic [31:0]   delay;
-    logic [31:0]   ordinal;
-  } beat_t;
-
   typedef struct packed {
     logic         store;
     logic [7:0]   tag;
@@ -139,6 +340,7 @@ module gsu_tb;
     logic [15:0]  faulting;
     logic [31:0]  cycles;
     logic [63:0]  accepted;
+    logic [31:0]  slack;
     logic         idle;
   } entry_t;
 
@@ -150,6 +352,7 @@ module gsu_tb;
   logic [63:0] held_edge[$];
   logic [63:0] accept_log[$];
   logic [63:0] result_log[$];
+  logic [31:0] cycles_log[$];
 
   // run control
   string test_name = "basic";
@@ -181,6 +384,8 @@ module gsu_tb;
   int quiet_edges = 0;
   int st_grace = 0;
   int held_before = 0;
+  int stores_before = 0;
+  entry_t counted;
   longint last_result = -1000;
   longint late_reported = -1;
   longint request_taken = -1;
@@ -192,6 +397,12 @@ module gsu_tb;
   int refusal_count = -1;
   int worst_latency = 0;
   int idle_loads = 0;
+  int beat_count = 0;
+  bit watch_on = 1'b0;
+  logic [7:0] watch_tag = '0;
+  longint watch_accepted = -1;
+  longint watch_data = -1;
+  longint watch_result = -1;
   real last_accept_time = 0.0;
 
   // drivers
@@ -240,6 +451,10 @@ module gsu_tb;
     end
   endtask
 
+  task automatic note(input string text);
+    $display("clk edge %0d: %s", cycle, text);
+  endtask
+
   task automatic fail(input string text);
     errors++;
     $display("ERROR at %0.1f ns, clk edge %0d: %s", $realtime, cycle, text);
@@ -266,9 +481,9 @@ module gsu_tb;
     #(HCLK_PHASE);
     forever begin
       hclk = 1'b1;
-      #1.0;
+      #(HCLK_HALF);
       hclk = 1'b0;
-      #1.0;
+      #(HCLK_HALF);
     end
   end
 
@@ -281,37 +496,6 @@ module gsu_tb;
 
   // ------------------------------------------------------------------
   // Reference model
-
-  // Every task is copied into the process that calls it when the bench is verilated, which makes the test
-  // process too large to compile quickly. Functions that touch no module state are kept apart with no_inline_task.
-
-  function automatic logic [11:0] element(input logic [15:0] base, input logic [255:0] index, input int lane);
-    /*verilator no_inline_task*/
-    logic [16:0] sum;
-    sum = base + index[16 * lane +: 16];
-    return sum[11:0];
-  endfunction
-
-  function automatic int issue_cycles(input logic [15:0] base, input logic [255:0] index, input logic [15:0] active);
-    /*verilator no_inline_task*/
-    logic [127:0] lines [0:3];
-    logic [11:0] address;
-    int most;
-    int count;
-    for (int bank = 0; bank < 4; bank++) lines[bank] = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (active[lane]) begin
-        address = element(base, index, lane);
-        lines[address[4:3]][address[11:5]] = 1'b1;
-      end
-    end
-    most = 1;
-    for (int bank = 0; bank < 4; bank++) begin
-      count = $countones(lines[bank]);
-      if (count > most) most = count;
-    end
-    return most;
-  endfunction
 
   function automatic logic [16:0] smaller(input logic [16:0] a, input logic [16:0] b);
     return a < b ? a : b;
@@ -341,7 +525,7 @@ module gsu_tb;
       active = entry.active;
       if (entry.store) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (active[lane]) known[element(entry.base, entry.index, lane)] = 1'b0;
+          if (active[lane]) known[stimulus::element(entry.base, entry.index, lane)] = 1'b0;
         end
       end
     end
@@ -364,6 +548,7 @@ module gsu_tb;
 
   task automatic accept_request();
     entry_t entry;
+    entry_t ahead;
     logic [16:0] index;
     logic [3:0] lowest;
     logic [15:0] active;
@@ -384,9 +569,17 @@ module gsu_tb;
     entry.index = req_index;
     entry.active = active;
     entry.faulting = faulting;
-    entry.cycles = issue_cycles(req_base, req_index, entry.active);
+    entry.cycles = stimulus::issue_cycles(req_base, req_index, entry.active);
     entry.accepted = cycle;
     entry.idle = outstanding.size() == 0;
+
+    // Every stage from the queue read to the rank register stops while the rank register holds a
+    // request, so each further line of a request ahead can delay this one by a cycle.
+    entry.slack = 0;
+    foreach (outstanding[k]) begin
+      ahead = outstanding[k];
+      entry.slack = entry.slack + ahead.cycles - 1;
+    end
 
     // first fault since the last clear
     if (entry.faulting != 0) begin
@@ -407,7 +600,10 @@ module gsu_tb;
     accept_count++;
     request_taken = cycle;
     last_accept_time = $realtime;
-    if (log_enable) accept_log.push_back(cycle);
+    if (log_enable) begin
+      accept_log.push_back(cycle);
+      cycles_log.push_back(entry.cycles);
+    end
   endtask
 
   // Latest edge after which res_valid may rise for this entry, from its acceptance, its data and the beat before it
@@ -415,18 +611,20 @@ module gsu_tb;
     longint cycles;
     longint latest;
     cycles = entry.cycles;
-    latest = longint'(entry.accepted) + LATENCY - 1 + cycles;
+    latest = longint'(entry.accepted) + LATENCY - 1 + cycles + longint'(entry.slack);
     if (last_result + cycles > latest) latest = last_result + cycles;
-    if (data_edge >= 0 && data_edge + LATENCY - 1 + cycles > latest) latest = data_edge + LATENCY - 1 + cycles;
+    if (data_edge >= 0 && data_edge + BEAT_LATENCY - 1 + cycles > latest) latest = data_edge + BEAT_LATENCY - 1 + cycles;
     return latest;
   endfunction
 
   task automatic score_result();
     entry_t entry;
+    entry_t behind;
     logic [1023:0] written;
     logic [11:0] address;
     longint data_edge;
     longint latest;
+    longint expected;
     int latency;
     bit lost;
     logic [15:0] active;
@@ -448,9 +646,18 @@ module gsu_tb;
         data_edge = held_edge.pop_front();
         for (int lane = 0; lane < LANES; lane++) begin
           if (active[lane]) begin
-            address = element(entry.base, entry.index, lane);
+            address = stimulus::element(entry.base, entry.index, lane);
             memory[address] = written[64 * lane +: 64];
             known[address] = 1'b1;
+          end
+        end
+
+        // a store that waited for its beat stopped the requests behind it
+        foreach (outstanding[k]) begin
+          behind = outstanding[k];
+          if (data_edge >= longint'(behind.accepted)) begin
+            behind.slack = behind.slack + 32'(data_edge - longint'(behind.accepted) + 1);
+            outstanding[k] = behind;
           end
         end
       end
@@ -464,7 +671,7 @@ module gsu_tb;
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (!entry.store && active[lane]) begin
-        address = element(entry.base, entry.index, lane);
+        address = stimulus::element(entry.base, entry.index, lane);
         if (known[address] && res_data[64 * lane +: 64] !== memory[address]) begin
           fail($sformatf("data mismatch: tag %02x lane %0d element %03x reads %016x, expected %016x",
                          entry.tag, lane, address, res_data[64 * lane +: 64], memory[address]));
@@ -475,14 +682,27 @@ module gsu_tb;
       end
     end
 
+    if (watch_on && entry.store && entry.tag == watch_tag) begin
+      watch_accepted = entry.accepted;
+      watch_data = data_edge;
+      watch_result = cycle - 1;
+    end
+
     // timing against the specification's throughput and latency
     latency = int'(cycle - 1 - longint'(entry.accepted));
     latest = latest_edge(entry, data_edge);
     if (!lost && cycle - 1 > latest) begin
       fail($sformatf("tag %02x is late: res_valid after edge %0d, latest allowed %0d", entry.tag, cycle - 1, latest));
     end
-    if (entry.idle && entry.cycles == 1 && (!entry.store || (data_edge >= 0 && data_edge <= longint'(entry.accepted)))) begin
-      if (latency != LATENCY) fail($sformatf("tag %02x issued idle has latency %0d, expected %0d", entry.tag, latency, LATENCY));
+    // exact timing when issued idle
+    if (entry.idle && entry.cycles == 1 && !lost) begin
+      expected = longint'(entry.accepted) + LATENCY;
+      if (entry.store && data_edge + BEAT_LATENCY > expected) expected = data_edge + BEAT_LATENCY;
+      if (cycle - 1 != expected) begin
+        if (entry.store) fail($sformatf("store tag %02x issued idle at edge %0d with its beat at edge %0d has res_valid after edge %0d, expected %0d",
+                                        entry.tag, entry.accepted, data_edge, cycle - 1, expected));
+        else fail($sformatf("tag %02x issued idle has latency %0d, expected %0d", entry.tag, latency, LATENCY));
+      end
       if (!entry.store) begin
         idle_loads++;
         if (latency > worst_latency) worst_latency = latency;
@@ -515,9 +735,11 @@ module gsu_tb;
         if (req_ready !== 1'b0 || st_ready !== 1'b0 || res_valid !== 1'b0) begin
           fail($sformatf("rst_n %0d: req_ready %b st_ready %b res_valid %b, expected all low", rst_n, req_ready, st_ready, res_valid));
         end
+        // st_ready may still be low in the cycle after the second edge, and follows the held
+        // beats from the third on
         if (!rst_n) begin
           quiet_edges = 2;
-          st_grace = 8;
+          st_grace = 2;
         end else begin
           quiet_edges--;
         end
@@ -533,15 +755,26 @@ module gsu_tb;
           held_data.push_back(st_data);
           held_edge.push_back(cycle);
           beat_taken = cycle;
+          beat_count++;
         end
 
-        // st_ready follows the beats held after the previous edge
+        // st_ready follows the beats held after the previous edge. A beat leaves the unit no later
+        // than its store's result, so the bench's count is an upper bound, and it is exact while
+        // no store is outstanding.
         if (st_grace > 0) st_grace--;
         if (st_grace == 0 && held_before < 3 && st_ready !== 1'b1) begin
           fail($sformatf("st_ready low with at most %0d beats held", held_before));
         end
+        if (held_before >= 3 && stores_before == 0 && st_ready !== 1'b0) begin
+          fail($sformatf("st_ready %b with %0d beats held and no store outstanding", st_ready, held_before));
+        end
       end
       held_before = held_data.size();
+      stores_before = 0;
+      foreach (outstanding[k]) begin
+        counted = outstanding[k];
+        if (counted.store) stores_before++;
+      end
     end
   end
 
@@ -608,9 +841,9 @@ module gsu_tb;
         beat_now = beat_queue.pop_front();
         beat_busy = 1'b1;
         case (beat_now.pattern)
-          SAME: beat_data = same_beat(beat_now.word);
-          HALVES: beat_data = {same_beat(~beat_now.word) & {{512{1'b1}}, 512'd0}} | {same_beat(beat_now.word) & {512'd0, {512{1'b1}}}};
-          default: beat_data = random_beat();
+          SAME: beat_data = stimulus::same_beat(beat_now.word);
+          HALVES: beat_data = {stimulus::same_beat(~beat_now.word) & {{512{1'b1}}, 512'd0}} | {stimulus::same_beat(beat_now.word) & {512'd0, {512{1'b1}}}};
+          default: beat_data = stimulus::random_beat();
         endcase
       end
     end
@@ -633,62 +866,15 @@ module gsu_tb;
   // ------------------------------------------------------------------
   // Request generation
 
-  function automatic logic [1023:0] random_beat();
-    /*verilator no_inline_task*/
-    logic [1023:0] data;
-    for (int word = 0; word < 32; word++) data[32 * word +: 32] = $urandom;
-    return data;
-  endfunction
-
-  function automatic logic [255:0] unit_index(input int first);
-    /*verilator no_inline_task*/
-    logic [255:0] index;
-    for (int lane = 0; lane < LANES; lane++) index[16 * lane +: 16] = first + lane;
-    return index;
-  endfunction
-
-  function automatic logic [1023:0] same_beat(input logic [63:0] word);
-    /*verilator no_inline_task*/
-    logic [1023:0] data;
-    for (int lane = 0; lane < LANES; lane++) data[64 * lane +: 64] = word;
-    return data;
-  endfunction
-
-  function automatic request_t pack_request(input bit store, input logic [7:0] tag, input logic [15:0] base,
-                                            input logic [15:0] mask, input logic [255:0] index, input int gap,
-                                            input int ordinal);
-    /*verilator no_inline_task*/
-    request_t request;
-    request.store = store;
-    request.tag = tag;
-    request.base = base;
-    request.mask = mask;
-    request.index = index;
-    request.gap = gap;
-    request.ordinal = ordinal;
-    return request;
-  endfunction
-
-  function automatic beat_t pack_beat(input logic [1:0] pattern, input logic [63:0] word, input int delay, input int ordinal);
-    /*verilator no_inline_task*/
-    beat_t beat;
-    beat.pattern = pattern;
-    beat.word = word;
-    beat.ahead = delay < 0;
-    beat.delay = delay < 0 ? 0 : delay;
-    beat.ordinal = ordinal;
-    return beat;
-  endfunction
-
   // delay < 0 offers the beat ahead of its store, else that many edges after the store is first offered.
   // The beat takes the pattern in next_pattern, which then returns to random.
   task automatic push(input bit store, input logic [15:0] base, input logic [15:0] mask, input logic [255:0] index,
                       input int gap, input int delay);
-    request_queue.push_back(pack_request(store, next_tag, base, mask, index, gap, next_ordinal));
+    request_queue.push_back(stimulus::pack_request(store, next_tag, base, mask, index, gap, next_ordinal));
     next_tag = next_tag + 1;
     if (store) begin
       offer_edge[next_ordinal % RING] = -1;
-      beat_queue.push_back(pack_beat(next_pattern, next_word, delay, next_ordinal));
+      beat_queue.push_back(stimulus::pack_beat(next_pattern, next_word, delay, next_ordinal));
       next_pattern = RANDOM;
       next_ordinal++;
     end
@@ -703,118 +889,11 @@ module gsu_tb;
     push(1'b1, base, mask, index, gap, delay);
   endtask
 
-  function automatic int make_address(input int line, input int bank, input int offset);
-    return line * 32 + bank * 8 + offset;
-  endfunction
-
-  // Elements of one request shape, 12 bits a lane, all below limit
-  function automatic logic [191:0] shape_addresses(input int kind, input int lines, input int limit);
-    /*verilator no_inline_task*/
-    int address [0:LANES-1];
-    int top_line;
-    int first;
-    int bank;
-    int stride;
-    int chosen [0:LANES-1];
-    int spare [0:3];
-    int other;
-    int swap;
-    logic [191:0] packed_addresses;
-    top_line = limit / 32;
-    case (kind)
-      UNIT: begin
-        first = limit == ELEMENTS ? $urandom_range(ELEMENTS - 1, 0) : $urandom_range(limit - LANES, 0);
-        for (int lane = 0; lane < LANES; lane++) address[lane] = (first + lane) % ELEMENTS;
-      end
-      SPREAD: begin
-        for (int b = 0; b < 4; b++) spare[b] = $urandom_range(top_line - 1, 0);
-        for (int lane = 0; lane < LANES; lane++) begin
-          bank = $urandom_range(3, 0);
-          address[lane] = make_address(spare[bank], bank, $urandom_range(7, 0));
-        end
-      end
-      CONFLICT: begin
-        bank = $urandom_range(3, 0);
-        if (lines > top_line) lines = top_line;
-        first = $urandom_range(top_line - 1, 0);
-
-        // a prime stride gives distinct lines
-        stride = top_line % 37 == 0 ? 1 : 37;
-        for (int k = 0; k < lines; k++) chosen[k] = (first + k * stride) % top_line;
-        for (int b = 0; b < 4; b++) spare[b] = $urandom_range(top_line - 1, 0);
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (lane < lines) begin
-            address[lane] = make_address(chosen[lane], bank, $urandom_range(7, 0));
-          end else begin
-            case ($urandom_range(3, 0))
-              0, 1: address[lane] = address[$urandom_range(lane - 1, 0)];
-              2: address[lane] = make_address(chosen[$urandom_range(lines - 1, 0)], bank, $urandom_range(7, 0));
-              default: begin
-                other = (bank + $urandom_range(3, 1)) % 4;
-                address[lane] = make_address(spare[other], other, $urandom_range(7, 0));
-              end
-            endcase
-          end
-        end
-        for (int lane = LANES - 1; lane > 0; lane--) begin
-          other = $urandom_range(lane, 0);
-          swap = address[lane];
-          address[lane] = address[other];
-          address[other] = swap;
-        end
-      end
-      SCATTERED: begin
-        for (int lane = 0; lane < LANES; lane++) address[lane] = $urandom_range(limit - 1, 0);
-      end
-      default: begin
-        first = $urandom_range(limit - 64, 0);
-        for (int lane = 0; lane < LANES; lane++) address[lane] = first + $urandom_range(63, 0);
-      end
-    endcase
-    for (int lane = 0; lane < LANES; lane++) packed_addresses[12 * lane +: 12] = address[lane];
-    return packed_addresses;
-  endfunction
-
-  // Base, mask and indices that reach the given elements with active indices below limit. Some
-  // requests get a partial mask, with random indices in the masked lanes, and some get faulting
-  // lanes at or above fault_floor.
-  function automatic logic [287:0] shape_lanes(input logic [191:0] addresses, input int limit, input bit full_mask,
-                                               input int mask_percent, input int fault_percent, input int fault_floor);
-    /*verilator no_inline_task*/
-    logic [15:0] base;
-    logic [15:0] mask;
-    logic [255:0] index;
-    int value;
-    int headroom;
-    int ceiling;
-    int lane;
-    ceiling = limit > 65536 ? 65536 : limit;
-    base = limit >= ELEMENTS ? 16'($urandom) : 16'd0;
-    for (int k = 0; k < LANES; k++) begin
-      value = (int'(addresses[12 * k +: 12]) - base) & 12'hfff;
-      headroom = (ceiling - 1 - value) / ELEMENTS;
-      if (headroom > 0) value = value + ELEMENTS * $urandom_range(headroom, 0);
-      index[16 * k +: 16] = value;
-    end
-    mask = 16'hffff;
-    if (!full_mask && $urandom_range(99, 0) >= mask_percent) begin
-      mask = $urandom;
-      for (int k = 0; k < LANES; k++) if (!mask[k]) index[16 * k +: 16] = $urandom;
-    end
-    if (fault_floor <= 65535 && $urandom_range(99, 0) < fault_percent) begin
-      for (int count = $urandom_range(3, 1); count > 0; count--) begin
-        lane = $urandom_range(15, 0);
-        if (mask[lane]) index[16 * lane +: 16] = $urandom_range(65535, fault_floor);
-      end
-    end
-    return {base, mask, index};
-  endfunction
-
   task automatic make_shape(input int kind, input int lines, input bit full_mask, output logic [15:0] base,
                             output logic [15:0] mask, output logic [255:0] index);
     logic [191:0] addresses;
-    addresses = shape_addresses(kind, lines, gen_limit >= ELEMENTS ? ELEMENTS : gen_limit);
-    {base, mask, index} = shape_lanes(addresses, gen_limit, full_mask, gen_mask_percent, gen_fault_percent, int'(bound_high));
+    addresses = stimulus::shape_addresses(kind, lines, gen_limit >= ELEMENTS ? ELEMENTS : gen_limit);
+    {base, mask, index} = stimulus::shape_lanes(addresses, gen_limit, full_mask, gen_mask_percent, gen_fault_percent, int'(bound_high));
   endtask
 
   task automatic push_shape(input bit store, input int kind, input int lines, input int gap, input int delay);
@@ -1091,6 +1170,79 @@ module gsu_tb;
     poll_read(STATUS, 32'd1, "STATUS after reset");
   endtask
 
+  // the sender may drop a request that was not accepted
+  task automatic drop_requests();
+    request_queue.delete();
+    request_busy = 1'b0;
+  endtask
+
+  // every lane faults under any bound up to 0xfff0
+  task automatic offer_faults(input int count);
+    for (int k = 0; k < count; k++) push_load(16'($urandom), 16'hffff, {16{16'hfff0}}, 0);
+  endtask
+
+  task automatic pulse_rst_n(input int cycles);
+    @(posedge clk);
+    #(clk_period * random_phase());
+    rst_n = 1'b0;
+    forget_in_flight();
+    repeat (cycles) @(posedge clk);
+    #(clk_period * random_phase());
+    rst_n = 1'b1;
+  endtask
+
+  task automatic note_ahb_reset();
+    widen_bound(BOUND_RESET);
+    bound_now = BOUND_RESET;
+    bound_write_open = 1'b0;
+    clear_open = 1'b0;
+    reset_window_open = 1'b1;
+    fault_model = '0;
+    conflicts_model = '0;
+  endtask
+
+  task automatic pulse_hresetn(input int cycles);
+    @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b0;
+    note_ahb_reset();
+    repeat (cycles) @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b1;
+  endtask
+
+  // After the last reset no request is offered until STATUS[0] is high, so FAULT must stay clear
+  // until the next faulting request.
+  task automatic expect_fault_clear(input string what);
+    wait_core_ready();
+    wait_idle(what);
+    fault_model = '0;
+    fault_unknown = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      expect_read(FAULT, 32'h0, what);
+      repeat (8) @(posedge hclk);
+    end
+    faulting_load(2, 16'hff00, 0);
+    check_fault_register({what, ", next fault"});
+  endtask
+
+  // The core drops its bound when an AHB reset reaches it. A load offered from then on must be
+  // taken at the first req_ready edge and be checked against the reset value of BOUND.
+  task automatic probe_reset_bound(input string what);
+    int count;
+    count = 0;
+    while (req_ready !== 1'b0 && count < 40) begin
+      @(negedge clk);
+      count++;
+    end
+    if (req_ready !== 1'b0) fail($sformatf("%s: req_ready still high %0d cycles after hresetn", what, count));
+    settle_bound(BOUND_RESET);
+    push_load(16'h0000, 16'h0001, {16{16'h0100}}, 0);
+    wait_core_ready();
+    expect_read(BOUND, {15'd0, BOUND_RESET}, what);
+    wait_idle(what);
+  endtask
+
   task automatic bring_up();
     for (int address = 0; address < ELEMENTS; address++) begin
       memory[address] = '0;
@@ -1121,22 +1273,9 @@ module gsu_tb;
   // Tests
 
   task automatic fill_memory();
-    for (int block = 0; block < ELEMENTS / LANES; block++) push_store(block * LANES, 16'hffff, unit_index(0), 0, -1);
+    for (int block = 0; block < ELEMENTS / LANES; block++) push_store(block * LANES, 16'hffff, stimulus::unit_index(0), 0, -1);
     wait_idle("fill");
   endtask
-
-  function automatic logic [255:0] line_index(input int line, input int bank, input logic [47:0] offsets);
-    /*verilator no_inline_task*/
-    logic [255:0] index;
-    for (int lane = 0; lane < LANES; lane++) begin
-      index[16 * lane +: 16] = make_address(line, bank, offsets[3 * lane +: 3]);
-    end
-    return index;
-  endfunction
-
-  function automatic logic [47:0] random_offsets();
-    return {$urandom, $urandom};
-  endfunction
 
   // A and B read complementary patterns from different banks in consecutive cycles. Line 10 holds
   // the pattern in banks 0 and 2 and its complement in banks 1 and 3.
@@ -1146,15 +1285,15 @@ module gsu_tb;
     for (int half = 0; half < 2; half++) begin
       next_pattern = HALVES;
       next_word = 64'h5555_5555_5555_5555;
-      push(1'b1, 10 * 32 + 16 * half, 16'hffff, unit_index(0), 0, -1);
+      push(1'b1, 10 * 32 + 16 * half, 16'hffff, stimulus::unit_index(0), 0, -1);
     end
     wait_idle("pattern lines");
     for (int pair = 0; pair < 32; pair++) begin
       bank_a = $urandom_range(3, 0);
       bank_b = (bank_a + ($urandom_range(1, 0) == 1 ? 1 : 3)) % 4;
-      push_load(0, pair < 8 ? 16'hffff : 16'($urandom), line_index(10, bank_a, random_offsets()), pair % 4 == 0 ? 20 : 0);
-      if (pair % 5 == 4) push(1'b1, 0, 16'($urandom), line_index(11, bank_b, random_offsets()), 0, -1);
-      push_load(0, pair % 3 == 0 ? 16'h0000 : 16'($urandom), line_index(10, bank_b, random_offsets()), 0);
+      push_load(0, pair < 8 ? 16'hffff : 16'($urandom), stimulus::line_index(10, bank_a, stimulus::random_offsets()), pair % 4 == 0 ? 20 : 0);
+      if (pair % 5 == 4) push(1'b1, 0, 16'($urandom), stimulus::line_index(11, bank_b, stimulus::random_offsets()), 0, -1);
+      push_load(0, pair % 3 == 0 ? 16'h0000 : 16'($urandom), stimulus::line_index(10, bank_b, stimulus::random_offsets()), 0);
     end
     wait_idle("pairs");
   endtask
@@ -1163,11 +1302,11 @@ module gsu_tb;
     for (int round = 0; round < 4; round++) begin
       next_pattern = SAME;
       next_word = round % 2 == 0 ? '1 : '0;
-      push(1'b1, 16'h07f8 + round * 64, 16'hffff, unit_index(0), 0, -1);
+      push(1'b1, 16'h07f8 + round * 64, 16'hffff, stimulus::unit_index(0), 0, -1);
       next_pattern = SAME;
       next_word = ~next_word;
-      push(1'b1, 16'h07f8 + round * 64, 16'($urandom), unit_index(0), 0, -1);
-      push_load(16'h07f8 + round * 64, 16'hffff, unit_index(0), 0);
+      push(1'b1, 16'h07f8 + round * 64, 16'($urandom), stimulus::unit_index(0), 0, -1);
+      push_load(16'h07f8 + round * 64, 16'hffff, stimulus::unit_index(0), 0);
     end
     wait_idle("zeros over ones");
   endtask
@@ -1215,10 +1354,11 @@ module gsu_tb;
   task automatic measure_stream(input int count, input int store_percent, input string what, output real rate);
     accept_log.delete();
     result_log.delete();
+    cycles_log.delete();
     log_enable = 1'b1;
     for (int k = 0; k < count; k++) begin
-      if (store_percent == 100) push_store(k * LANES, 16'hffff, unit_index(0), 0, -1);
-      else if (store_percent == 0) push_load(k * LANES, 16'hffff, unit_index(0), 0);
+      if (store_percent == 100) push_store(k * LANES, 16'hffff, stimulus::unit_index(0), 0, -1);
+      else if (store_percent == 0) push_load(k * LANES, 16'hffff, stimulus::unit_index(0), 0);
       else push_shape($urandom_range(99, 0) < store_percent, UNIT, 1, 0, -1);
     end
     wait_idle(what);
@@ -1229,6 +1369,29 @@ module gsu_tb;
     $display("%s: %0.4f cycles per request over %0d requests", what, rate, count - 40);
   endtask
 
+  // Back to back requests with several lines in a bank, beats offered ahead. Each further line
+  // in the busiest bank adds exactly one cycle.
+  task automatic measure_conflicts(input int count);
+    longint spent;
+    longint expected;
+    accept_log.delete();
+    result_log.delete();
+    cycles_log.delete();
+    log_enable = 1'b1;
+    for (int k = 0; k < count; k++) push_shape($urandom_range(1, 0), CONFLICT, $urandom_range(4, 2), 0, -1);
+    wait_idle("conflict stream");
+    log_enable = 1'b0;
+    if (result_log.size() < count || cycles_log.size() < count) begin
+      fail($sformatf("conflict stream: %0d accepted and %0d results of %0d", cycles_log.size(), result_log.size(), count));
+    end else begin
+      spent = result_log[count - 21] - result_log[20];
+      expected = 0;
+      for (int k = 21; k <= count - 21; k++) expected += cycles_log[k];
+      $display("conflict stream: %0d cycles for %0d issue cycles", spent, expected);
+      if (spent > expected) fail($sformatf("conflict stream takes %0d cycles for %0d issue cycles", spent, expected));
+    end
+  endtask
+
   task automatic test_stream();
     real rate;
     measure_stream(ELEMENTS / LANES, 100, "fill", rate);
@@ -1237,6 +1400,7 @@ module gsu_tb;
     if (rate > 1.0) fail($sformatf("drain stream takes %0.4f cycles per request", rate));
     measure_stream(300, 50, "mixed stream", rate);
     if (rate > 1.0) fail($sformatf("mixed stream takes %0.4f cycles per request", rate));
+    measure_conflicts(300);
   endtask
 
   task automatic test_gather();
@@ -1274,6 +1438,8 @@ module gsu_tb;
     logic [15:0] mask;
     logic [255:0] index;
     int delay;
+    int first;
+    longint expected;
     fill_memory();
 
     // data early: the beats wait for stores that come late
@@ -1305,6 +1471,44 @@ module gsu_tb;
       push_load(base, 16'hffff, index, 0);
     end
     wait_idle("second beat late");
+
+    // four beats ahead of their stores, of which three are taken
+    wait_idle("before beats ahead");
+    first = beat_count;
+    for (int k = 0; k < 4; k++) push_shape(1'b1, SPREAD, 1, k == 0 ? 40 : 0, -1);
+    wait_cycles(30);
+    if (beat_count - first != 3) fail($sformatf("%0d beats taken ahead of their stores, expected 3", beat_count - first));
+    wait_idle("beats ahead");
+
+    // Hold against the count before the reservation (issue model, deliberate fault 5). Beat D1,
+    // then stores S1 and S2 and load L of one element on consecutive edges, with beat D2 held back
+    // to edge 40. The second round is the model's own trace, with no active lane anywhere.
+    for (int round = 0; round < 2; round++) begin
+      wait_idle("before D1");
+      note($sformatf("beat D1, stores S1 and S2, load L, beat D2 late, mask %04x", round == 0 ? 16'h0001 : 16'h0000));
+      mask = round == 0 ? 16'h0001 : 16'h0000;
+      next_pattern = SAME;
+      next_word = 64'hd1d1_0000_0000_0000 + 64'(round);
+      push(1'b1, 16'h0123, mask, '0, 1, -1);
+      watch_tag = next_tag;
+      next_pattern = SAME;
+      next_word = 64'hd2d2_0000_0000_0000 + 64'(round);
+      push(1'b1, 16'h0123, mask, '0, 0, 38);
+      push_load(16'h0123, mask, '0, 0);
+      watch_result = -1;
+      watch_on = 1'b1;
+      wait_idle("D2 late");
+      watch_on = 1'b0;
+      expected = watch_accepted + LATENCY;
+      if (watch_data + BEAT_LATENCY <= expected) fail($sformatf("bench fault: D2 taken at edge %0d is not late for S2 taken at edge %0d", watch_data, watch_accepted));
+      else expected = watch_data + BEAT_LATENCY;
+      if (watch_result != expected) begin
+        fail($sformatf("S2 (tag %02x) taken at edge %0d with D2 at edge %0d has res_valid after edge %0d, expected %0d",
+                       watch_tag, watch_accepted, watch_data, watch_result, expected));
+      end
+      push_load(16'h0123, 16'h0001, '0, 0);
+    end
+    wait_idle("D2 late, read back");
 
     // random mix on a small region, so loads often depend on stores still waiting for data
     gen_limit = 512;
@@ -1576,6 +1780,9 @@ module gsu_tb;
 
   task automatic test_core_reset();
     logic [16:0] kept;
+    logic [16:0] old_bound;
+    logic [16:0] new_bound;
+    int edges;
     logic [255:0] index;
     logic [31:0] found;
     int hold;
@@ -1604,7 +1811,11 @@ module gsu_tb;
         expect_read(BOUND, {15'd0, kept}, "BOUND in core reset");
         ahb_write(BOUND, 32'h0000_0200, 1'b1);
         ahb_write(FAULT, 32'h8000_0000, 1'b1);
+        ahb_write(FAULT, 32'h0000_0000, 1'b0);
+        ahb_write(FAULT, 32'h7fff_ffff, 1'b0);
         expect_read(BOUND, {15'd0, kept}, "BOUND after a write in core reset");
+        expect_read(FAULT, 32'h0, "FAULT after writes in core reset");
+        expect_read(STATUS, 32'h0, "STATUS after writes in core reset");
       end
       repeat (hold) @(posedge clk);
       #(clk_period * random_phase());
@@ -1623,6 +1834,56 @@ module gsu_tb;
       gen_limit = 4096;
     end
     write_bound(BOUND_RESET);
+
+    // rst_n at each hclk edge of a BOUND write or FAULT clear. The write gets an ERROR and has no
+    // effect if the core enters reset before its acknowledge, and else completes with OKAY, so
+    // either response is right as long as BOUND and the core's bound agree with it afterwards.
+    for (int step = 0; step < 14; step++) begin
+      edges = step < 10 ? step : 2 * step - 20;
+      note($sformatf("rst_n %0d hclk edges into a %s", edges, step < 10 ? "BOUND write" : "FAULT clear"));
+      old_bound = bound_now;
+      if (step < 10) begin
+        new_bound = edges % 2 == 0 ? 17'h0c00 : 17'h0e00;
+        set_transfer(0, 1'b1, BOUND, {15'd0, new_bound}, WORD);
+      end else begin
+        faulting_load(3, 16'hfff2, 0);
+        check_fault_register("FAULT before a clear that meets rst_n");
+        new_bound = old_bound;
+        set_transfer(0, 1'b1, FAULT, 32'h8000_0000, WORD);
+      end
+      ahb_start(1, 1'b1);
+      repeat (edges) @(posedge hclk);
+      pulse_rst_n(6);
+      wait (!ahb_go);
+      note($sformatf("the write ended with %s", xfer_error[0] ? "ERROR" : "OKAY"));
+      wait_core_ready();
+      expect_read(BOUND, {15'd0, bound_now}, $sformatf("BOUND after rst_n %0d edges into a write (%s)", edges, xfer_error[0] ? "ERROR" : "OKAY"));
+      check_fault_register("FAULT after a write that met rst_n");
+      index = {16{16'h0010}};
+      index[16 * 1 +: 16] = (old_bound + new_bound) / 2;
+      index[16 * 4 +: 16] = bound_now;
+      index[16 * 9 +: 16] = bound_now - 1;
+      push_load(0, 16'hffff, index, 0);
+      wait_idle("after a write that met rst_n");
+    end
+
+    // Echo cleared by its own reset (handshake model, counterexample 2): rst_n, then hresetn for
+    // one hclk cycle while req_ready is still low, then rst_n again, with faulting requests offered
+    write_bound(BOUND_RESET);
+    for (int gap = 0; gap <= 14; gap++) begin
+      for (int second = 6; second <= 26; second += 10) begin
+        note($sformatf("rst_n, hresetn %0d cycles later, rst_n %0d cycles after that", gap, second));
+        offer_faults(100);
+        wait_cycles(6);
+        pulse_rst_n(4);
+        offer_faults(100);
+        wait_cycles(gap);
+        pulse_hresetn(1);
+        wait_cycles(second);
+        pulse_rst_n(3);
+        expect_fault_clear($sformatf("FAULT after rst_n, hresetn %0d cycles later and rst_n again after %0d", gap, second));
+      end
+    end
   endtask
 
   task automatic test_ahb_reset();
@@ -1655,12 +1916,7 @@ module gsu_tb;
       end
       #(AHB_DRIVE);
       hresetn = 1'b0;
-      widen_bound(BOUND_RESET);
-      bound_now = BOUND_RESET;
-      bound_write_open = 1'b0;
-      reset_window_open = 1'b1;
-      fault_model = '0;
-      conflicts_model = '0;
+      note_ahb_reset();
       repeat ($urandom_range(6, 2)) @(posedge hclk);
       #(AHB_DRIVE);
 
@@ -1695,6 +1951,46 @@ module gsu_tb;
       check_conflicts_register("CONFLICTS after AHB reset and conflicts");
     end
     write_bound(BOUND_RESET);
+
+    // Second AHB reset during a round (handshake model, counterexample 1). The pulses are two to
+    // six hclk cycles apart, and faulting requests are offered until the last one.
+    for (int pulses = 2; pulses <= 3; pulses++) begin
+      for (int spacing = 1; spacing <= 5; spacing++) begin
+        note($sformatf("%0d AHB resets %0d hclk cycles apart", pulses, spacing + 1));
+        offer_faults(200);
+        wait_cycles(4 + spacing);
+        for (int k = 0; k < pulses; k++) begin
+          pulse_hresetn(1);
+          repeat (spacing) @(posedge hclk);
+        end
+        drop_requests();
+        expect_fault_clear($sformatf("FAULT after %0d AHB resets %0d cycles apart", pulses, spacing + 1));
+      end
+    end
+
+    // Toggle cleared by a reset reaches the other side first (handshake model, counterexample 3),
+    // after odd and even numbers of BOUND writes
+    for (int writes = 1; writes <= 2; writes++) begin
+      for (int delay = 0; delay <= 2; delay++) begin
+        note($sformatf("AHB reset %0d hclk cycles after %0d BOUND writes", delay, writes));
+        for (int k = 0; k < writes; k++) write_bound(17'h0010 + 17'(16 * k));
+        repeat (delay) @(posedge hclk);
+        pulse_hresetn(1);
+        probe_reset_bound($sformatf("bound after %0d writes and an AHB reset", writes));
+      end
+    end
+
+    // Bound seen flop kept over the AHB reset (handshake model, deliberate fault 4). hresetn falls
+    // while the write of 0x0010 waits for its acknowledge, at each hclk edge of its data phase.
+    for (int edges = 1; edges <= 6; edges++) begin
+      note($sformatf("AHB reset %0d hclk edges into a BOUND write", edges));
+      set_transfer(0, 1'b1, BOUND, 32'h0000_0010, WORD);
+      ahb_start(1, 1'b1);
+      repeat (edges) @(posedge hclk);
+      pulse_hresetn(1);
+      wait (!ahb_go);
+      probe_reset_bound($sformatf("bound after hresetn %0d edges into a BOUND write", edges));
+    end
   endtask
 
   task automatic test_workload();
