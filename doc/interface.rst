@@ -157,7 +157,7 @@ BOUND
 FAULT
    The core records the first faulting request: its tag, the lowest faulting lane and that lane's index. Later faults
    are not recorded while valid is set. A write with bit 31 set clears the record, with ``hreadyout`` held low until the
-   core acknowledges. A fault is recorded only if its request is accepted after the clear reached the core. A write
+   core acknowledges. A fault of a request accepted after the clear's data phase ends is recorded. For requests accepted while the clear is in progress the order is free. A write
    with bit 31 clear has no effect. A write while the core is in reset gets an ERROR. A read returns the core's record as
    copied into ``hclk``, which lags the core by a few cycles of each clock.
 

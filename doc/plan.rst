@@ -135,6 +135,14 @@ sends the bound again, and ``req_ready`` stays low until the core holds the boun
 BOUND or of a FAULT clear holds ``hreadyout`` low until the core acknowledges, and gets an ERROR while the core is in
 reset.
 
+The handshakes follow the Murphi model in ``model/murphi/handshake.m`` flop for flop. Each reset is announced to the
+other domain by a four-phase round between a request flop and an echo flop without reset, the acknowledges of the bound
+and the clear travel in the core's snapshot, and the bound is resent after either reset. The rules are listed in the
+model's notes. The model assumes nothing about the clock ratio, but its faults arrive at the check stage, while the RTL
+records a fault one edge later. Unit tests found that with ``hclk`` faster than ``clk`` (700 ps against 1 ns, with
+heavy jitter) a request taken just before an AHB reset reached the core can be recorded after the reset's clear. The
+specified clocks (2 ns against 1 ns) never show it.
+
 Synchronizers are two-flop cells behind ``gsu_sync``, clock gates are ``ICGx*`` cells behind ``gsu_clock_gate`` with
 their test enable on ``scan_en``, and the SRAMs are behind ``gsu_sram_64x64`` and ``gsu_sram_128x64``.
 

@@ -1,0 +1,326 @@
+// This module holds the core ends of the register handshakes: the bound, the fault record, the
+// conflict counter and the snapshot that carries them back to hclk. Every edge applies the
+// handshake rules in a fixed order: the reset round, the record and counter clear for an AHB reset,
+// the bound and clear transfers from hclk, the fault record, and last a new snapshot when its
+// content has changed and the one before it was acknowledged. The snapshot also carries the echoes
+// that acknowledge the bound and clear transfers.
+module gsu_core_regs
+  import gsu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  output logic [BOUND_BITS-1:0] bound,
+  output logic                  core_ready,
+  input  logic                  fault_valid,
+  input  logic [LANE_BITS-1:0]  fault_lane,
+  input  logic [TAG_BITS-1:0]   fault_tag,
+  input  logic [INDEX_BITS-1:0] fault_index,
+  input  logic                  conflict_inc,
+  input  logic                  ahb_reset_request,
+  input  logic                  core_reset_echo,
+  input  logic                  bound_request,
+  input  logic [BOUND_BITS-1:0] bound_data,
+  input  logic                  clear_request,
+  input  logic                  snapshot_ack,
+  output logic                  core_reset_request,
+  output logic                  ahb_reset_echo,
+  output logic                  snapshot_request,
+  output logic                  snapshot_bound_echo,
+  output logic                  snapshot_clear_echo,
+  output logic                  snapshot_fault_valid,
+  output logic [LANE_BITS-1:0]  snapshot_fault_lane,
+  output logic [TAG_BITS-1:0]   snapshot_fault_tag,
+  output logic [INDEX_BITS-1:0] snapshot_fault_index,
+  output logic [31:0]           snapshot_count
+);
+
+  typedef enum logic [1:0] {
+    PHASE_IDLE,
+    PHASE_REQUEST,
+    PHASE_DROP,
+    PHASE_AGAIN
+  } phase_t;
+
+  // A reset that finds the echo of the previous round still high waits in PHASE_AGAIN, so that the
+  // other side sees the request fall before it rises again. In simulation an unknown state lands in
+  // PHASE_AGAIN as well, which lets the two rounds settle after power-up.
+  function automatic phase_t reset_phase(phase_t phase, logic in_reset, logic echo);
+    if (in_reset) begin
+      if (phase == PHASE_REQUEST || !echo) begin
+        return PHASE_REQUEST;
+      end else begin
+        return PHASE_AGAIN;
+      end
+    end
+    case (phase)
+      PHASE_REQUEST: begin
+        if (echo) begin
+          return PHASE_DROP;
+        end
+      end
+      PHASE_DROP: begin
+        if (!echo) begin
+          return PHASE_IDLE;
+        end
+      end
+      PHASE_AGAIN: begin
+        if (!echo) begin
+          return PHASE_REQUEST;
+        end
+      end
+      default: begin
+      end
+    endcase
+    return phase;
+  endfunction
+
+  logic                  ahb_reset_seen;
+  logic                  echo_seen;
+  logic                  bound_toggle;
+  logic                  clear_toggle;
+  logic                  ack_toggle;
+  logic                  linked;
+
+  // A binary state keeps every power-up value a legal phase, which a one-hot recoding would not.
+  (* fsm_encoding = "none" *)
+  phase_t                phase_q;
+  phase_t                phase_next;
+  logic                  reset_request_q;
+  logic                  ahb_reset_echo_q;
+  logic                  ready_q;
+  logic                  ready_next;
+  logic [BOUND_BITS-1:0] bound_q;
+  logic                  bound_load;
+  logic                  bound_seen_q;
+  logic                  bound_seen_next;
+  logic                  clear_seen_q;
+  logic                  clear_seen_next;
+  logic                  snapshot_request_q;
+  logic                  snapshot_request_next;
+  logic                  snapshot_sent_q;
+  logic                  snapshot_sent_next;
+  logic                  cleared;
+  logic                  record;
+  logic                  send;
+
+  logic                  fault_valid_q;
+  logic                  fault_valid_next;
+  logic [LANE_BITS-1:0]  fault_lane_q;
+  logic [LANE_BITS-1:0]  fault_lane_next;
+  logic [TAG_BITS-1:0]   fault_tag_q;
+  logic [TAG_BITS-1:0]   fault_tag_next;
+  logic [INDEX_BITS-1:0] fault_index_q;
+  logic [INDEX_BITS-1:0] fault_index_next;
+  logic [31:0]           count_q;
+  logic [31:0]           count_next;
+  logic                  count_clear;
+
+  logic                  snapshot_bound_echo_q;
+  logic                  snapshot_clear_echo_q;
+  logic                  snapshot_fault_valid_q;
+  logic [LANE_BITS-1:0]  snapshot_fault_lane_q;
+  logic [TAG_BITS-1:0]   snapshot_fault_tag_q;
+  logic [INDEX_BITS-1:0] snapshot_fault_index_q;
+  logic [31:0]           snapshot_count_q;
+
+  logic                  bound_clk;
+  logic                  record_clk;
+  logic                  count_clk;
+  logic                  snapshot_clk;
+
+  // synchronizers from hclk
+  // These flops and the echo flop have no reset. A reset here would look to the other domain like
+  // the end of its own reset round.
+  gsu_sync u_bound_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (bound_request),
+    .q     (bound_toggle)
+  );
+
+  gsu_sync u_clear_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (clear_request),
+    .q     (clear_toggle)
+  );
+
+  gsu_sync u_snapshot_ack_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (snapshot_ack),
+    .q     (ack_toggle)
+  );
+
+  gsu_sync u_ahb_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ahb_reset_request),
+    .q     (ahb_reset_seen)
+  );
+
+  gsu_sync u_echo_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_reset_echo),
+    .q     (echo_seen)
+  );
+
+  assign linked = rst_n && phase_q == PHASE_IDLE && !ahb_reset_seen;
+
+  // handshake rules of one edge
+  always_comb begin
+    phase_next = reset_phase(phase_q, !rst_n, echo_seen);
+    ready_next = ready_q;
+    bound_load = 1'b0;
+    bound_seen_next = bound_seen_q;
+    clear_seen_next = clear_seen_q;
+    snapshot_request_next = snapshot_request_q;
+    snapshot_sent_next = snapshot_sent_q;
+    cleared = 1'b0;
+    count_clear = 1'b0;
+
+    if (!rst_n) begin
+      snapshot_request_next = 1'b0;
+      snapshot_sent_next = 1'b0;
+      bound_seen_next = 1'b0;
+      clear_seen_next = 1'b0;
+      ready_next = 1'b0;
+      cleared = 1'b1;
+      count_clear = 1'b1;
+    end else begin
+      // an AHB reset drops the record and the count when it arrives
+      if (ahb_reset_seen) begin
+        cleared = 1'b1;
+        count_clear = 1'b1;
+      end
+
+      if (!linked) begin
+        snapshot_request_next = 1'b0;
+        snapshot_sent_next = 1'b0;
+        bound_seen_next = 1'b0;
+        clear_seen_next = 1'b0;
+        ready_next = 1'b0;
+      end else begin
+        if (bound_toggle != bound_seen_q) begin
+          bound_load = 1'b1;
+          ready_next = 1'b1;
+          bound_seen_next = bound_toggle;
+        end
+
+        if (clear_toggle != clear_seen_q) begin
+          clear_seen_next = clear_toggle;
+          cleared = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A fault at the edge at which the clear arrives was written before it, so it is dropped.
+  assign record = fault_valid && !cleared && !fault_valid_q;
+  assign fault_valid_next = record || (fault_valid_q && !cleared);
+  assign fault_lane_next = cleared ? '0 : (record ? fault_lane : fault_lane_q);
+  assign fault_tag_next = cleared ? '0 : (record ? fault_tag : fault_tag_q);
+  assign fault_index_next = cleared ? '0 : (record ? fault_index : fault_index_q);
+
+  assign count_next = count_clear ? '0 : count_q + 32'(conflict_inc);
+
+  // snapshot, sent after the link comes up and whenever its content changes
+  assign send = linked && ack_toggle == snapshot_request_q
+              && (!snapshot_sent_q
+                  || snapshot_bound_echo_q != bound_seen_next
+                  || snapshot_clear_echo_q != clear_seen_next
+                  || snapshot_fault_valid_q != fault_valid_next
+                  || snapshot_count_q != count_next);
+
+  // handshake registers
+  always_ff @(posedge clk) begin
+    phase_q <= phase_next;
+    reset_request_q <= phase_next == PHASE_REQUEST;
+    ahb_reset_echo_q <= ahb_reset_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    ready_q <= ready_next;
+    bound_seen_q <= bound_seen_next;
+    clear_seen_q <= clear_seen_next;
+    snapshot_request_q <= send ? !snapshot_request_next : snapshot_request_next;
+    snapshot_sent_q <= send || snapshot_sent_next;
+    fault_valid_q <= fault_valid_next;
+  end
+
+  // bound
+  // The bound keeps its value while the link is down, because a request taken in the cycle in
+  // which core_ready falls is still checked against it.
+  gsu_clock_gate u_bound_gate (
+    .clk         (clk),
+    .enable      (bound_load),
+    .test_enable (scan_en),
+    .gated_clk   (bound_clk)
+  );
+
+  always_ff @(posedge bound_clk) begin
+    bound_q <= bound_data;
+  end
+
+  // fault record
+  gsu_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record || cleared),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    fault_lane_q <= fault_lane_next;
+    fault_tag_q <= fault_tag_next;
+    fault_index_q <= fault_index_next;
+  end
+
+  // conflict counter
+  gsu_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (conflict_inc || count_clear),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    count_q <= count_next;
+  end
+
+  // snapshot data
+  gsu_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_bound_echo_q <= bound_seen_next;
+    snapshot_clear_echo_q <= clear_seen_next;
+    snapshot_fault_valid_q <= fault_valid_next;
+    snapshot_fault_lane_q <= fault_lane_next;
+    snapshot_fault_tag_q <= fault_tag_next;
+    snapshot_fault_index_q <= fault_index_next;
+    snapshot_count_q <= count_next;
+  end
+
+  // outputs
+  assign bound = bound_q;
+  assign core_ready = ready_q;
+
+  assign core_reset_request = reset_request_q;
+  assign ahb_reset_echo = ahb_reset_echo_q;
+  assign snapshot_request = snapshot_request_q;
+  assign snapshot_bound_echo = snapshot_bound_echo_q;
+  assign snapshot_clear_echo = snapshot_clear_echo_q;
+  assign snapshot_fault_valid = snapshot_fault_valid_q;
+  assign snapshot_fault_lane = snapshot_fault_lane_q;
+  assign snapshot_fault_tag = snapshot_fault_tag_q;
+  assign snapshot_fault_index = snapshot_fault_index_q;
+  assign snapshot_count = snapshot_count_q;
+
+endmodule
