@@ -46,8 +46,8 @@ Edge   Stage             Module            Function
                                            ``{lane, offset}``
 4-8    sort              ``gsu_sort``      Batcher odd-even merge sort of 16 keys, 10 compare-exchange levels in five
                                            register stages of two levels each
-9      rank              ``gsu_rank``      new-line marks, rank of each line within its bank, and the request's cycle
-                                           count ``n`` (busiest bank's lines, at least 1)
+9      rank              ``gsu_rank``      line-step marks and the pending-element mask of the request, which take
+                                           ``n`` cycles (busiest bank's lines, at least 1)
 10     issue             ``gsu_issue``     per-bank command registers for cycle ``c`` of ``n``
 11     bank command      ``gsu_bank``      partition input registers at its spine edge
 12     memory            ``gsu_bank``      SRAM read or write, both at this edge
@@ -62,16 +62,21 @@ request's mask.
 
 The sort carries the 10-bit key and the 7-bit lane tag, never the data. Inactive lanes sort last. After the sort, the
 lanes of one line are adjacent, and the lines of one bank are in ascending order, so the rank stage needs only
-neighbour compares and a prefix count within each bank.
+neighbour compares.
 
 Rank and issue control
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The rank register holds one request ``R`` for its ``n`` issue cycles. A counter ``c`` counts them. In a cycle in which
-``R`` is valid and may go, the issue register takes cycle ``c`` of ``R`` at the next edge: for each bank ``b`` the line
-whose rank is ``c`` in that bank, the mask of active lanes on that line, the 16 lane offsets (shared by every bank) and a
+The rank register holds one request ``R`` for its ``n`` issue cycles, numbered ``c`` from 0. In a cycle in which ``R``
+is valid and may go, the issue register takes cycle ``c`` of ``R`` at the next edge: for each bank ``b`` the line whose
+rank is ``c`` in that bank, the mask of active lanes on that line, the 16 lane offsets (shared by every bank) and a
 sideband of tag, store, fault, first cycle (``c = 0``) and last cycle (``c = n - 1``). A bank with no line of rank ``c``
 gets no command. A request with no active lane still takes one issue cycle, with no bank command.
+
+The ranks are never counted. ``R`` keeps a mask of its sorted elements that are still pending, and a line-step mark on
+each element whose line differs from the element below it in the same bank. In each cycle every bank takes its lowest
+pending line, which is its line of rank ``c``, and those elements leave the mask. The cycle is the last (``c = n - 1``)
+when no bank holds two pending lines. This took the rank stage from about 690 ps of logic with counted ranks to 500 ps.
 
 ``R`` may go unless it is a store without a reserved data beat. A store reserves a beat when it is in the rank register
 and the store buffer's registered count of unreserved beats is above zero. The reservation is taken at the edge that
@@ -80,7 +85,7 @@ edge at which the partitions capture the store's last cycle, which is when the i
 head beat therefore drives ``cmd_wdata`` for exactly the cycles that the issue register holds the store.
 
 ``hold`` is a register. It is high when, after this edge, ``R`` is valid and will not take its last issue cycle at the
-next edge: either ``c < n - 1``, or ``R`` is a store that holds no reservation and the unreserved count after this edge
+next edge: either ``c < n - 1`` (some bank keeps two pending lines), or ``R`` is a store that holds no reservation and the unreserved count after this edge
 is zero. Every stage from the queue read to the rank register advances only while ``hold`` is low, through clock gate
 enables, and the queue macro's read enable is low while ``hold`` is high so that its output is kept. The store test
 uses the buffer's counts after the same edge, so a beat accepted at that edge counts.
