@@ -55,7 +55,7 @@ signoff_early() {
 step model python3 model/gsu_model.py --selftest
 
 # sign-off function groups
-step signoff-gsu signoff_only signoff/gsu.toml lock,design,bench build/ci/signoff-gsu
+step signoff-gsu signoff_only signoff/gsu.toml lock,design,bench,mutants build/ci/signoff-gsu
 step signoff-gsu_bank signoff_only signoff/gsu_bank.toml lock,design,bench build/ci/signoff-gsu_bank
 
 # partition through global placement, then its floorplan and constraint checks

@@ -20,40 +20,45 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 
 # port budgets of the partition, derived in the plan
 [[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.02, 0.4]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["cmd_valid", "cmd_write", "cmd_line*", "cmd_lanes*", "cmd_offset*", "scan_in*"]
-modes = ["func"]
-input_ns = [0.02, 0.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["cmd_wdata*"]
-modes = ["func"]
-input_ns = [0.02, 0.65]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["rsp_*", "scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.02, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cmd_valid", "cmd_write", "cmd_line*", "cmd_lanes*", "cmd_offset*", "scan_in*"]
+input_ns = [0.02, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cmd_wdata*"]
+input_ns = [0.02, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rsp_*", "scan_out*"]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
 
 # project checks, each seen to fail on a planted fault
 [[fault]]
