@@ -51,7 +51,13 @@ Run   Change                                            WNS (ps)  TNS (ps) Slew 
 3     ``rst_n`` budget 400 ps, SDFH sizing allowed      +52.6     0        0            19,658   50.3%
 4, 5  hard channel blockages                            failed in detailed placement
 6     no rows in the channels, wider legalization       +62.1     0        0            19,672   50.0%
+7     store-data gates by bit group, clock driver       +56.3     0        0            20,571   50.2%
 ===== ================================================= ========= ======== ============ ======== ===========
+
+Run 7 followed an RTL change. Each of the 16 store-data clock gates now takes four bit positions of all lanes, so its
+64 flops sit on one stretch of the bit-ordered edge, where the grouping by lane had spread every gated net across the
+whole width. Its cell count is read from the database (every standard cell but taps and endcaps), and hold at FF with
+ideal clocks is +19.1 ps.
 
 Cells exclude taps and macros, and utilization counts cells, taps and macros over the core. The
 worst path of run 6 is the last flop of scan chain 0 to ``scan_out[0]``, timed here with the
@@ -63,7 +69,9 @@ Not yet checked
 
 No clock tree was built, so every figure above is for ideal clocks, and hold was only read at FF
 with ideal clocks. Detailed routing, extraction and the static IR drop were not run. The SRAM
-timing rests on the kit's typical-only view, so its paths are estimates. An early sign-off run on
-the placed database, with port entries that follow these SDCs, failed only one item in each
-mode: ``clk`` has no driving cell in either SDC. The floorplan check of CI finds no chain,
-because it does not follow the buffer at each scan port.
+timing rests on the kit's typical-only view, so its paths are estimates. Run 6's early sign-off failed on the
+clock's missing driving cell. The SDCs now drive ``clk`` except when the top's views are written, and the sign-off
+configuration gives every port an entry, so the early run on run 7 passes lock, placement, exceptions, constrained
+and sdc in both modes. The floorplan check follows chains through the scan port buffers and passes on run 7 (eight
+chains, at most 276 flops). With one SRAM of run 7 turned R180 (``tests/faults/rotate_sram.tcl``), it fails
+``macro_orientation``, ``macro_edge`` and ``keep_outs`` and exits 1.
