@@ -17,33 +17,31 @@ foreach library $::env(VIEW_MACRO_LIBS) {
 }
 read_db $database
 
-# parasitics
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# constraints
+# The partition's SDC leaves its clock port undriven for these views (GSU_VIEWS), because a timing
+# model counts the clock driver into every arc.
 set stage [string index [file tail $database] 0]
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(VIEW_SDC)
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+# parasitics
+# Before the partition's tree is built, its clock is one unbuffered net, whose wires would go into
+# the model as 1.5 ns of insertion delay. Its clock wires are taken as ideal until then, which
+# needs the clocks defined first.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {$stage < 4} {
+  set_wire_rc -clock -resistance 0 -capacitance 0
+}
 set spef [file rootname $database].spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
-}
-
-# constraints
-# write_timing_model counts the clock port's driving cell into every arc, so the partition's SDC
-# is read with set_driving_cell kept off the clock ports.
-if {$stage >= 4} {
-  set ::clock_tree_built 1
-}
-rename set_driving_cell set_driving_cell_everywhere
-proc set_driving_cell {args} {
-  set data_inputs [all_inputs -no_clocks]
-  set ports [lmap port [get_ports [lindex $args end]] {expr {$port in $data_inputs ? $port : [continue]}}]
-  set_driving_cell_everywhere {*}[lrange $args 0 end-1] $ports
-}
-read_sdc $::env(VIEW_SDC)
-rename set_driving_cell {}
-rename set_driving_cell_everywhere set_driving_cell
-if {$stage >= 4} {
-  set_propagated_clock [all_clocks]
 }
 
 # The model would carry the source latency in every arc, and the top's tree gives its own.
@@ -55,9 +53,9 @@ write_timing_model -library_name ${design}_[string tolower $corner] \
   $view_dir/${design}_[string tolower $corner].lib
 
 # abstract
-# The partition routes on M1 to M5 and no higher, so the abstract obstructs those layers whole,
-# pins aside, however far the partition's own wiring has come. The obstructions added here are
-# never written back to the database.
+# The partition routes on M1 to M5 and no higher, so the abstract obstructs those layers over the
+# whole partition, however far its own wiring has come. The obstructions added here are never
+# written back to the database.
 if {$::env(VIEW_ABSTRACT)} {
   set block [ord::get_db_block]
   set die [$block getDieArea]

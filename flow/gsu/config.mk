@@ -1,0 +1,69 @@
+# ORFS configuration of the top level, read from the repository root
+
+export DESIGN_NAME = gsu
+export DESIGN_NICKNAME = gsu
+export PLATFORM = asap7
+
+# partition views, written by the bank-views target
+BANK_VIEWS ?= build/gsu_bank/views
+export BANK_LEF = $(BANK_VIEWS)/gsu_bank.lef
+QUEUE_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+QUEUE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+# synthesis
+# The partitions are hard blocks: their own RTL stays out, and gsu_bank is the black box of its
+# Liberty model. The package and the clock gate wrapper serve both levels.
+TOP_FILES = import json; \
+	top = json.load(open('designs/gsu.json'))['files']; \
+	bank = json.load(open('designs/gsu_bank.json'))['files']; \
+	print(' '.join(f for f in top if f not in bank or f in ('rtl/gsu_pkg.sv', 'rtl/gsu_clock_gate.sv')))
+export VERILOG_FILES = $(shell python3 -c "$(TOP_FILES)")
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = gsu_bank
+export SDC_FILE = flow/gsu/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+export ADDITIONAL_LEFS = $(QUEUE_LEF) $(BANK_LEF)
+export ADDITIONAL_LIBS = $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_ss.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# timing corners, with each macro's view of the corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_ff.lib
+
+# floorplan
+# The partitions fill the core's corners, so the die follows from their size (the abstract's, or
+# the planned 126 x 81 um before there is one), the spine, a 168-site column channel and a 40-site
+# margin that holds the port pins clear of the straps. The spine has 178 rows, which puts the
+# synthesized top with scan flops and the queue SRAMs at 48% of its area.
+BANK_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(BANK_LEF) 2>/dev/null),126.0 81.0)
+export SPINE_HEIGHT = 48.06
+export COLUMN_CHANNEL = 9.072
+export EDGE_MARGIN = 2.16
+DIE_SIZE := $(shell echo $(BANK_SIZE) | awk '{printf "%.3f %.3f", 2 * $$1 + $(COLUMN_CHANNEL) + 2 * $(EDGE_MARGIN), 2 * $$2 + $(SPINE_HEIGHT) + 2 * $(EDGE_MARGIN)}')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = $(EDGE_MARGIN) $(EDGE_MARGIN) $(shell echo $(DIE_SIZE) | awk '{printf "%.3f %.3f", $$1 - $(EDGE_MARGIN), $$2 - $(EDGE_MARGIN)}')
+export FOOTPRINT_TCL = flow/gsu/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MAX_ROUTING_LAYER = M7
+
+# The macro placer's fit check would count a blockage over a partition on top of the partition
+# itself, so the blockages go in once it has passed (it moves no macro, all being fixed).
+export POST_MACRO_PLACE_TCL = flow/gsu/blockages.tcl
+
+# One tie cell drives every constant macro pin (the queue's write masks); a tie per pin would put
+# 320 cells into the SRAM pin channels.
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+# power grid
+export PDN_TCL = flow/gsu/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/lib/connect_supplies.tcl

@@ -1,0 +1,78 @@
+# Top level gsu through ORFS, from the repository root into build/gsu
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS from its own file, which only a
+# command-line value survives.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_WORK = build/gsu
+BANK_VIEWS = build/gsu_bank/views
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/gsu/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	BANK_VIEWS=$(BANK_VIEWS) \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_RESULTS = $(TOP_WORK)/results/asap7/gsu/base
+
+.PHONY: bank-views top-synth top-floorplan top-place top-place-checks
+
+# partition views
+# Written from the most advanced database of the partition's current run (none older than its
+# floorplan), placed now and routed later, one corner to an OpenROAD session. The SS session also
+# writes the abstract.
+BANK_RESULTS_DIR = build/gsu_bank/results/asap7/gsu_bank/base
+BANK_STAGES = $(addprefix $(BANK_RESULTS_DIR)/,6_final.odb 5_route.odb 4_cts.odb \
+	3_6_place_repair_timing.odb 3_place.odb)
+BANK_DATABASE = $(firstword $(foreach database,$(BANK_STAGES), \
+	$(if $(shell [ $(database) -nt $(BANK_RESULTS_DIR)/2_floorplan.odb ] && echo current),$(database))))
+BANK_VIEW_FILES = $(addprefix $(BANK_VIEWS)/,gsu_bank.lef gsu_bank_ss.lib gsu_bank_tt.lib gsu_bank_ff.lib)
+
+bank-views: $(BANK_VIEW_FILES)
+
+$(BANK_VIEW_FILES) &: $(BANK_DATABASE) flow/gsu_bank/func.sdc flow/lib/write_views.tcl
+	@test -n "$(BANK_DATABASE)" || { echo "no placed gsu_bank database in $(BANK_RESULTS_DIR)"; exit 1; }
+	mkdir -p $(BANK_VIEWS)
+	for corner in SS TT FF; do \
+	  GSU_VIEWS=1 VIEW_CORNER=$$corner VIEW_ABSTRACT=$$([ $$corner = SS ] && echo 1 || echo 0) \
+	  VIEW_DATABASE=$(BANK_DATABASE) VIEW_SDC=flow/gsu_bank/func.sdc VIEW_DIR=$(BANK_VIEWS) \
+	  VIEW_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+	  openroad -no_init -no_splash -threads 4 -exit flow/lib/write_views.tcl \
+	    > $(BANK_VIEWS)/write_views_$$corner.log 2>&1 \
+	  || { tail -n 20 $(BANK_VIEWS)/write_views_$$corner.log; exit 1; }; \
+	done
+
+# stages
+# Each stage starts from the saved database of the one before, and builds that first only if it
+# is missing. files.synth of the sign-off configuration is the synthesized netlist.
+top-synth: bank-views
+	$(TOP_FLOW) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+$(TOP_RESULTS)/1_synth.odb:
+	$(MAKE) --no-print-directory top-synth
+
+top-floorplan: | $(TOP_RESULTS)/1_synth.odb
+	$(TOP_FLOW) do-floorplan
+
+$(TOP_RESULTS)/2_floorplan.odb:
+	$(MAKE) --no-print-directory top-floorplan
+
+top-place: | $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-place do-3_6_place_repair_timing
+	$(MAKE) --no-print-directory top-place-checks
+
+# The placed top must have no constraint that matches nothing, no endpoint that both modes leave
+# unconstrained, legal macros and every supply pin connected.
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/gsu/base
+
+top-place-checks:
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_SDC=flow/gsu/$$mode.sdc CHECK_DATABASE=3_6_place_repair_timing.odb \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/lib/place_checks.tcl RUN_LOG_NAME_STEM=3_7_checks_$$mode || exit 1; \
+	done
+	@untimed=$$(LC_ALL=C comm -12 $(TOP_REPORTS)/3_7_unconstrained_func.txt $(TOP_REPORTS)/3_7_unconstrained_shift.txt); \
+	if [ -n "$$untimed" ]; then \
+	  echo "Endpoints unconstrained in every mode:"; echo "$$untimed" | head -n 20; exit 1; \
+	fi
