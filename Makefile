@@ -34,3 +34,14 @@ test:
 	bash scripts/ci_checks.sh
 
 .PHONY: help test signoff-function bank-floorplan-check top-floorplan-check
+
+# layout pictures of the placed levels, for runs/ and the README
+PICTURE = PICTURE_DB=$(1) PICTURE_BOXES=$(BUILD)/pictures/$(2).boxes openroad -exit -no_init scripts/layout_boxes.tcl \
+	&& BOXES=$(BUILD)/pictures/$(2).boxes PNG=$(BUILD)/pictures/$(2).png klayout -zz -r scripts/layout_picture.py
+
+pictures:
+	mkdir -p $(BUILD)/pictures
+	$(call PICTURE,$(BUILD)/gsu_bank/results/asap7/gsu_bank/base/3_6_place_repair_timing.odb,gsu_bank-place)
+	$(call PICTURE,$(BUILD)/gsu/results/asap7/gsu/base/3_6_place_repair_timing.odb,gsu-place)
+
+.PHONY: pictures

@@ -18,6 +18,11 @@ sdc = ["flow/gsu_bank/shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# The partition is tested where it stands, in the top's bench, which also needs the queue's macro.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
 # port budgets of the partition, derived in the plan
 [[timing.port]]
 name = ["scan_*"]

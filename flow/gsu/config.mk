@@ -49,6 +49,7 @@ DIE_SIZE := $(shell echo $(BANK_SIZE) | awk '{printf "%.3f %.3f", 2 * $$1 + $(CO
 export DIE_AREA = 0 0 $(DIE_SIZE)
 export CORE_AREA = $(EDGE_MARGIN) $(EDGE_MARGIN) $(shell echo $(DIE_SIZE) | awk '{printf "%.3f %.3f", $$1 - $(EDGE_MARGIN), $$2 - $(EDGE_MARGIN)}')
 export FOOTPRINT_TCL = flow/gsu/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/lib/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export MAX_ROUTING_LAYER = M7

@@ -8,12 +8,22 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # OpenROAD's scan_replace crashes on ASAP7, and swapMaster needs matching pins, so each flop is
 # rebuilt as its SDFH twin under the same name. Both have only QN, so the data sense is unchanged.
 # The scan inputs stay open until the chains are stitched after placement.
+# Synchronizer flops stay plain flops and out of the chains, so that no chain starts or ends on
+# a first stage. The reset synchronizer's flops have an asynchronous reset and no scan twin anyway.
 set swapped 0
+set synchronizers 0
 foreach flop [$block getInsts] {
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$flop getMaster] getName] -> drive flavour]} {
+  if {![regexp {^DFF\w*_ASAP7_75t_\w+$} [[$flop getMaster] getName]]} {
     continue
   }
   set name [$flop getName]
+  if {[string match *_sync.* $name]} {
+    incr synchronizers
+    continue
+  }
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$flop getMaster] getName] -> drive flavour]} {
+    continue
+  }
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$flop findITerm $pin] getNet]
@@ -36,11 +46,11 @@ unset_case_analysis [get_ports scan_en]
 
 set left 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match *_sync.* [$inst getName]]} {
     incr left
   }
 }
 if {$left} {
   utl::error FLW 911 "$left flops have no scan twin"
 }
-utl::info FLW 910 "$swapped flops swapped to SDFH scan flops"
+utl::info FLW 910 "$swapped flops swapped to SDFH scan flops, $synchronizers synchronizer flops left plain"
