@@ -141,8 +141,10 @@ foreach inst $macros {
 }
 result macro_orientation [expr {[llength $bad_orientation] == 0}] \
   "[llength $macros] SRAMs, orientations other than R0 and MY: [llength $bad_orientation] $bad_orientation"
-result macro_pairs [expr {[llength $unpaired] == 0 && [llength $macros] > 0}] \
-  "MY macros without an R0 partner facing them: [llength $unpaired] $unpaired"
+# An odd count leaves one macro standing alone (the top's fifth queue SRAM).
+set alone [expr {[llength $macros] % 2}]
+result macro_pairs [expr {[llength $unpaired] <= $alone && [llength $macros] > 0}] \
+  "MY macros without an R0 partner facing them: [llength $unpaired] $unpaired, [llength $macros] SRAMs"
 
 if {$level eq "gsu_bank"} {
   set far 0
@@ -159,7 +161,8 @@ set keep_outs {}
 foreach inst $macros {
   set box [$inst getBBox]
   lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[$inst getOrient] eq "MY"} {
+  # Only the partition keeps its pin channels clear; the top places the queue's own logic in them.
+  if {$level eq "gsu_bank" && [$inst getOrient] eq "MY"} {
     foreach other $macros {
       set other_box [$other getBBox]
       if {[$other getOrient] eq "R0" && [$other_box yMin] == [$box yMin]
@@ -250,8 +253,25 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result supply_pins [expr {$supply_pins > 0 && $wrong_supply == 0}] \
-  "$supply_pins supply pin shapes, $wrong_supply off $supply_layer"
+if {$level eq "gsu_bank"} {
+  result supply_pins [expr {$supply_pins > 0 && $wrong_supply == 0}] \
+    "$supply_pins supply pin shapes, $wrong_supply off $supply_layer"
+} else {
+  # The top is fed at its bumps, on straps of the top supply layer, and has no supply pins.
+  set straps 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        if {[[$box getTechLayer] getName] eq $supply_layer} {
+          incr straps
+        }
+      }
+    }
+  }
+  result supply_straps [expr {$straps > 0}] "$straps supply strap shapes on $supply_layer"
+}
 
 # scan: every flop is a scan flop, and each chain from a scan_in port holds at most the limit
 set plain 0

@@ -15,10 +15,10 @@ foreach inst [$block getInsts] {
     set kind [expr {[$master getName] eq "gsu_bank" ? "partition" : "sram"}]
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
     set kind tap
-  } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
-    set kind flop
   } elseif {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
     set kind $unit
+  } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+    set kind flop
   } else {
     set kind other
   }
