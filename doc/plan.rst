@@ -211,3 +211,24 @@ Ports                                Top end                 Top path   Budget  
 
 Hold budgets are 20 ps on inputs and 0 on outputs. The top's quickest path to a pin, a register and one buffer, is about
 55 ps at FF, so 20 ps leaves margin. In shift mode the scan ports take 1.0 ns in and out, as at the top.
+
+Top floorplan
+-------------
+
+The die is 265.68 x 214.38 um, 1.24 times as wide as it is tall. The partitions fill the four corners of the core: two
+partition widths, a column channel of 9.072 um (168 sites, under the 10 um limit) and an edge margin of 2.16 um on
+each side give the width, and two partition heights, the spine and the margins give the height. ``u_bank0`` and
+``u_bank1`` are placed R0 in the north with their pins on their south edge, and ``u_bank2`` and ``u_bank3`` MX in the
+south, so every partition faces the spine. Request and store data pins are on the west edge, results on the east
+edge, and the AHB, clock, reset and scan pins on the south edge, with ``clk`` in the middle.
+
+The spine is 178 rows (48.06 um) tall. The planned 38 um came from 3,600 um2 of top cells, but the synthesized top has
+31,672 cells and 4,387 um2 without SRAMs, most of it the store buffer's 3,072 flops and the sort, and with scan flops
+it would have filled a 38 um spine to 55.5%, where global routing overflowed on every horizontal layer. At 48 um the
+placed top with scan flops is at 45.8% of the spine and channels. The queue SRAMs (8.36 x 28 um) stand upright at the
+west end as two R0 and MY pairs and one single macro. Even with the taller spine, global routing of the placed top still
+overflows on M4 and M6 (the store broadcast eastward and the returns toward the result register, and over the west
+partitions, where M6 is the only horizontal layer), which is the next floorplan problem.
+
+The partition abstracts obstruct M1 to M5, so the top routes over them on M6 and M7, and the grid takes M8 and M9 up
+to the bump array, with each rail's bumps every 30 um and one feed point per bump.

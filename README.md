@@ -16,21 +16,22 @@ queue SRAMs in dark grey at the west end of the spine, and the spine's units in 
 
 The trial netlist is complete. Both levels are synthesized at full size and placed on their floorplans at 1.0 ns, and
 the RTL passes every run of its testbench. No clock tree, routing or sign-off run has been made yet, so nothing is
-signed off, and the figures below are from placement with ideal clocks. The SRAM timing rests on the kit's
+signed off, and the figures below are from placement with ideal clocks. Global routing of the top still overflows on
+the horizontal layers, and the top's own scan chains are not yet stitched (`runs/gsu/top-place.rst`). The SRAM timing rests on the kit's
 typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns | partition WNS +56 ps, top WNS see `runs/gsu/top-place.rst`, TNS 0 at both (placed, ideal clocks) | partition run 7, top run r3 |
+| Core clock at SS, 5% OCV | 1.0 ns | partition WNS +56.3 ps, top WNS +4.8 ps, TNS 0 at both (placed, ideal clocks) | partition run 7, top run r3 |
 | Load latency, queue empty, no conflict | at most 18 cycles | 14 cycles | bench `workload`, commit 1729587 |
 | Throughput with no bank conflict | 1 request per cycle | 1.00 cycles per request | bench `workload` |
 | Excess issue cycles over the busiest bank's lines | 0 | 0 | bench `workload` |
 | Partition utilization | 52% at the start | 50.2% placed | partition run 7 |
-| Spine utilization | 48% at the start | see `runs/gsu/top-place.rst` | top run r3 |
+| Spine utilization | 48% at the start | 45.8% placed (spine and channels) | top run r3 |
 | Outline | about 1.3 times as wide as tall | 265.7 x 214.4 um (1.24) | top floorplan |
 | Channel between partition columns | at most 10 um | 9.07 um | top floorplan |
-| SLVT share | at most 25% a level | partition 14.4%, top 9.2% (placed) | partition run 6, top run of `runs/gsu` |
-| Cells | about 26,000 a partition, 18,000 top | 20,571 a partition, 36,883 top (placed, without taps) | partition run 7, top run of `runs/gsu` |
+| SLVT share | at most 25% a level | partition 16.0%, top 14.6% (placed) | partition run 7, top run r3 |
+| Cells | about 26,000 a partition, 18,000 top | 20,571 a partition, 36,331 top, 118,615 in all (placed, without taps) | partition run 7, top run r3 |
 | Static IR drop | 3% (1% partition, 2% top) | not run | |
 | H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | not built | |
 | Hold buffers | under 10% of cell area a level | not run (no clock tree) | |
