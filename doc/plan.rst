@@ -232,3 +232,22 @@ partitions, where M6 is the only horizontal layer), which is the next floorplan 
 
 The partition abstracts obstruct M1 to M5, so the top routes over them on M6 and M7, and the grid takes M8 and M9 up
 to the bump array, with each rail's bumps every 30 um and one feed point per bump.
+
+Clock tree and power budgets
+----------------------------
+
+The H-tree is a script of its own. From ``clk`` at mid-south a trunk runs north on M7 in the column channel to the
+spine centre, then on M6 along the spine to the two column centres, then on M7 to the four partition clock pins at the
+middle of their spine edges. At each column centre a third leaf with the same buffer, wire length and load as the
+partition leaves is a spine tap, which feeds that half of the top's own tree. A spine tap taken straight from the
+centre would skip the column buffer and 72 um of wire, about 50 ps early against the 15 ps limit on tap arrivals, so
+the matched leaf is required. The spine's tree below its taps is then built to the partitions' internal insertion,
+which each partition's run reports, so that insertion stays under 600 ps and skew across the hierarchy under 100 ps.
+The partitions' port budgets carry hold margins (20 ps on inputs) as well as setup margins, because the command paths
+into the partitions start from the top's registers on the spine taps.
+
+The static drop limit of 3% of the supply is shared out because the drops of the two levels add: 1% inside a
+partition, below its M5 supply pins, and 2% from the bumps to the partition pins and the spine cells. Each SRAM is taken
+at 4 mW, which alone is about 2.8 W/mm2 over the die. With each rail's bumps 50 um apart, one feed point a bump read
+about 2.7% at 1.6 W/mm2 in the kit's notes, so the top uses a 30 um pitch with one feed point per bump on the M9 straps
+under it. The top's check counts each partition at its own measured power, its 32 SRAMs included, drawn at its M5 pins.
