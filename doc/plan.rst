@@ -248,6 +248,5 @@ into the partitions start from the top's registers on the spine taps.
 
 The static drop limit of 3% of the supply is shared out because the drops of the two levels add: 1% inside a
 partition, below its M5 supply pins, and 2% from the bumps to the partition pins and the spine cells. Each SRAM is taken
-at 4 mW, which alone is about 2.8 W/mm2 over the die. With each rail's bumps 50 um apart, one feed point a bump read
-about 2.7% at 1.6 W/mm2 in the kit's notes, so the top uses a 30 um pitch with one feed point per bump on the M9 straps
-under it. The top's check counts each partition at its own measured power, its 32 SRAMs included, drawn at its M5 pins.
+at 4 mW, which alone is about 2.8 W/mm2 over the die. With each rail's bumps 50 um apart the top's drop scales to about
+2.8%, over its 2% share, so the top uses a 30 um pitch with one feed point per bump on the M9 straps under it. The top's check counts each partition at its own measured power, its 32 SRAMs included, drawn at its M5 pins.
