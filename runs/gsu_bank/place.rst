@@ -8,10 +8,10 @@ functional SDC itself. Six runs decided the present settings.
 
 .. image:: place.png
 
-SRAMs are grey, flops blue, logic green, buffers orange, clock gates and pins red. The pin
-channels between the SRAM pairs hold no rows. The store-data flops sit on the pins along the
-south edge, and the response flops form a second band between the write select below and the
-read scatter above.
+The picture is of run 7, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``. SRAMs are dark
+grey, flops blue, other cells light grey and pins orange. The pin channels between the SRAM pairs hold no rows. The
+store-data flops sit on the pins along the south edge, and the response flops form a second band between the write
+select below and the read scatter above.
 
 Runs
 ----
