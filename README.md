@@ -26,6 +26,8 @@ typical-only view, so SRAM paths are estimates.
 | Load latency, queue empty, no conflict | at most 18 cycles | 14 cycles | bench `workload`, commit 1729587 |
 | Throughput with no bank conflict | 1 request per cycle | 1.00 cycles per request | bench `workload` |
 | Excess issue cycles over the busiest bank's lines | 0 | 0 | bench `workload` |
+| Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | 99.3% of lines, 97.1% of branches | `signoff run --only coverage`, commit f7a2ab1 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | `runs/mutants.rst` |
 | Partition utilization | 52% at the start | 50.2% placed | partition run 7 |
 | Spine utilization | 48% at the start | 45.8% placed (spine and channels) | top run r3 |
 | Outline | about 1.3 times as wide as tall | 265.7 x 214.4 um (1.24) | top floorplan |
