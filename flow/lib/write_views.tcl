@@ -8,8 +8,8 @@ set design [file tail [file dirname [file dirname $database]]]
 # which hides hold misses at the top.
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavour {RVT LVT SLVT} {
-  foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $library_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$issue
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $library_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release
   }
 }
 foreach library $::env(VIEW_MACRO_LIBS) {
