@@ -16,8 +16,10 @@ gsu_bank  6          global placement +62.1     0         +19.8 (FF)  0 (trial) 
 gsu_bank  7          global placement +56.3     0         +19.1 (FF)  not run       not run   2,768 / 5,015
 gsu       spine 38   global placement +42.6     0         not read    325,297       not run   see record
 gsu       spine 48   global placement +2.9      0         not read    197,328       not run   see record
+gsu       final      global placement 0 (met)   0         met (FF)    220,264       not run   see record
 gsu       r3         global placement +4.8      0         +0.5 (FF)   not run       not run   5,345 (cells)
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
-Records: ``gsu_bank/place.rst`` (partition runs), ``gsu/top-place.rst`` (top runs), ``mutants.rst`` (the first
+The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Records:
+``gsu_bank/place.rst`` (partition runs), ``gsu/top-place.rst`` (top runs), ``mutants.rst`` (the first
 mutant run). The Murphi model runs are recorded in ``model/murphi/README.rst``.
