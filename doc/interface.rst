@@ -176,7 +176,9 @@ Resets
 ``rst_n`` alone (core reset)
    The core stops at once. ``req_ready``, ``st_ready`` and ``res_valid`` are low in every cycle in which ``rst_n`` is low,
    whatever the clock does, and stay low for two more ``clk`` edges after it rises. Queued and in-flight requests and held
-   store data beats are dropped without result beats. A store that was in flight may or may not have been written. The
+   store data beats are dropped without result beats. A store that was in flight may or may not have been written, one
+   element at a time, so each element that it names holds afterwards either its old value or the value that the store
+   would have written. A store whose data beat had not been accepted writes nothing. The
    fault record and the conflict counter are cleared in the core, and FAULT and CONFLICTS read zero from the first
    ``hclk`` edge after the core reset reaches ``hclk`` until the core sends new copies. BOUND keeps its value and is sent
    to the core again, and ``req_ready`` rises only when the core holds it. A BOUND write or a FAULT clear in this time gets an

@@ -242,6 +242,7 @@ module gsu_tb;
   localparam int RING = 1024;
   localparam int NEVER = 32'h7fff_ffff;
   localparam logic [16:0] BOUND_RESET = 17'h1000;
+  localparam int CHOICES = 8;
 
   localparam logic [11:0] BOUND = 12'h000;
   localparam logic [11:0] FAULT = 12'h004;
@@ -368,6 +369,9 @@ module gsu_tb;
   // reference state
   logic [63:0] memory [0:ELEMENTS-1];
   bit known [0:ELEMENTS-1];
+  // An element that a store cut by rst_n may or may not have written holds one of a few values
+  logic [63:0] choice [0:ELEMENTS-1][0:CHOICES-1];
+  int choices [0:ELEMENTS-1];
   logic [16:0] bound_now = BOUND_RESET;
   logic [16:0] bound_low = BOUND_RESET;
   logic [16:0] bound_high = BOUND_RESET;
@@ -516,16 +520,46 @@ module gsu_tb;
     bound_high = value;
   endtask
 
-  // A core reset drops everything in flight. Stores among it may or may not have been written.
+  task automatic maybe_written(input logic [11:0] address, input logic [63:0] value);
+    if (known[address]) begin
+      choice[address][0] = memory[address];
+      choices[address] = 1;
+      known[address] = 1'b0;
+    end
+    if (choices[address] >= CHOICES) begin
+      choices[address] = 0;
+    end else if (choices[address] > 0) begin
+      choice[address][choices[address]] = value;
+      choices[address]++;
+    end
+  endtask
+
+  // A core reset drops everything in flight. A store among it that holds its beat may or may not
+  // have written each of its elements, and then the element holds either its old value or the
+  // store's. A store still without its beat cannot have reached the memory.
   task automatic forget_in_flight();
     entry_t entry;
     logic [15:0] active;
+    logic [1023:0] data;
+    logic [11:0] address;
+    bit beaten;
+    int beat;
+    beat = 0;
     while (outstanding.size() > 0) begin
       entry = outstanding.pop_front();
       active = entry.active;
-      if (entry.store) begin
+      if (entry.store && beat < held_data.size()) begin
+        data = held_data[beat];
+        beat++;
         for (int lane = 0; lane < LANES; lane++) begin
-          if (active[lane]) known[stimulus::element(entry.base, entry.index, lane)] = 1'b0;
+          if (active[lane]) begin
+            address = stimulus::element(entry.base, entry.index, lane);
+            beaten = 1'b0;
+            for (int above = lane + 1; above < LANES; above++) begin
+              if (active[above] && stimulus::element(entry.base, entry.index, above) == address) beaten = 1'b1;
+            end
+            if (!beaten) maybe_written(address, data[64 * lane +: 64]);
+          end
         end
       end
     end
@@ -617,6 +651,20 @@ module gsu_tb;
     return latest;
   endfunction
 
+  // The first load of an element after rst_n fixes which of its values it holds
+  task automatic settle_choice(input logic [7:0] tag, input int lane, input logic [11:0] address, input logic [63:0] value);
+    bit found;
+    found = 1'b0;
+    for (int k = 0; k < choices[address]; k++) if (value === choice[address][k]) found = 1'b1;
+    if (!found) begin
+      fail($sformatf("data mismatch: tag %02x lane %0d element %03x reads %016x, neither its value before rst_n (%016x) nor that of a store cut by it",
+                     tag, lane, address, value, choice[address][0]));
+    end
+    memory[address] = value;
+    known[address] = found;
+    choices[address] = 0;
+  endtask
+
   task automatic score_result();
     entry_t entry;
     entry_t behind;
@@ -649,6 +697,7 @@ module gsu_tb;
             address = stimulus::element(entry.base, entry.index, lane);
             memory[address] = written[64 * lane +: 64];
             known[address] = 1'b1;
+            choices[address] = 0;
           end
         end
 
@@ -675,6 +724,8 @@ module gsu_tb;
         if (known[address] && res_data[64 * lane +: 64] !== memory[address]) begin
           fail($sformatf("data mismatch: tag %02x lane %0d element %03x reads %016x, expected %016x",
                          entry.tag, lane, address, res_data[64 * lane +: 64], memory[address]));
+        end else if (!known[address] && choices[address] > 0) begin
+          settle_choice(entry.tag, lane, address, res_data[64 * lane +: 64]);
         end
       end else if (res_data[64 * lane +: 64] !== 64'd0) begin
         fail($sformatf("data mismatch: tag %02x lane %0d reads %016x, expected zero (%s)",
@@ -1170,6 +1221,30 @@ module gsu_tb;
     poll_read(STATUS, 32'd1, "STATUS after reset");
   endtask
 
+  // Loads of every element that a store cut by rst_n may have written, 16 a request in address
+  // order, each with its indices below the bound
+  task automatic read_back_cut_stores();
+    int pending [$];
+    int first;
+    logic [15:0] mask;
+    logic [255:0] index;
+    for (int address = 0; address < ELEMENTS; address++) if (choices[address] > 0) pending.push_back(address);
+    if (pending.size() > 0 && bound_low == 0) begin
+      fail("bench fault: elements to read back with a bound of zero");
+      return;
+    end
+    while (pending.size() > 0) begin
+      first = pending[0];
+      mask = '0;
+      index = '0;
+      for (int lane = 0; lane < LANES && pending.size() > 0 && pending[0] - first < int'(bound_low); lane++) begin
+        index[16 * lane +: 16] = 16'(pending.pop_front() - first);
+        mask[lane] = 1'b1;
+      end
+      push_load(16'(first), mask, index, 0);
+    end
+  endtask
+
   // the sender may drop a request that was not accepted
   task automatic drop_requests();
     request_queue.delete();
@@ -1247,6 +1322,7 @@ module gsu_tb;
     for (int address = 0; address < ELEMENTS; address++) begin
       memory[address] = '0;
       known[address] = 1'b0;
+      choices[address] = 0;
     end
     for (int slot = 0; slot < RING; slot++) offer_edge[slot] = -1;
     for (int i = 0; i < 8; i++) begin
@@ -1563,6 +1639,7 @@ module gsu_tb;
     logic [15:0] base;
     logic [15:0] mask;
     logic [255:0] index;
+    logic [47:0] offsets;
     fill_memory();
 
     // masked lanes with out-of-range indices fault nothing
@@ -1598,6 +1675,24 @@ module gsu_tb;
     wait_idle("faulting lanes");
     gen_fault_percent = 0;
     check_fault_register("FAULT after faulting lanes");
+
+    // Two lanes on each element of a line, so the higher of each pair must win. Over 15 pairings
+    // of the 16 lanes and 8 turns, every pair meets on every element, in every bank.
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int round = 0; round < 15; round++) begin
+        for (int turn = 0; turn < 8; turn++) begin
+          offsets[3 * 15 +: 3] = 3'(turn);
+          offsets[3 * round +: 3] = 3'(turn);
+          for (int pair = 1; pair < 8; pair++) begin
+            offsets[3 * ((round + pair) % 15) +: 3] = 3'(pair + turn);
+            offsets[3 * ((round + 15 - pair) % 15) +: 3] = 3'(pair + turn);
+          end
+          push_store(16'h0000, 16'hffff, stimulus::line_index(round * 8 + turn, bank, offsets), 0, -1);
+          push_load(16'h0000, 16'hffff, stimulus::line_index(round * 8 + turn, bank, 48'o7654321076543210), 0);
+        end
+      end
+    end
+    wait_idle("lane pairs");
   endtask
 
   // right after each bound write, a request with lanes around the old and new bounds
@@ -1786,6 +1881,7 @@ module gsu_tb;
     logic [255:0] index;
     logic [31:0] found;
     int hold;
+    int first;
     fill_memory();
     for (int round = 0; round < 4; round++) begin
       kept = 17'h0a00 + 17'(round * 256);
@@ -1827,6 +1923,7 @@ module gsu_tb;
       index[16 * 6 +: 16] = kept - 1;
       push_load(0, 16'hffff, index, 0);
       rst_n = 1'b1;
+      read_back_cut_stores();
       random_traffic(60, 1'b1);
       wait_idle("after core reset");
       check_fault_register("FAULT after core reset");
@@ -1834,6 +1931,17 @@ module gsu_tb;
       gen_limit = 4096;
     end
     write_bound(BOUND_RESET);
+
+    // Stores streaming into one bank, cut by rst_n and read back. Each element must hold its old
+    // value or that of a store that was cut, never the data of another store.
+    for (int bank = 0; bank < 4; bank++) begin
+      first = accept_count;
+      for (int k = 0; k < 48; k++) push_store(16'h0000, 16'hffff, stimulus::line_index(k, bank, stimulus::random_offsets()), 0, -1);
+      wait_accepted(first + 20 + 3 * bank);
+      pulse_rst_n(3);
+      read_back_cut_stores();
+      wait_idle("stores cut by rst_n");
+    end
 
     // rst_n at each hclk edge of a BOUND write or FAULT clear. The write gets an ERROR and has no
     // effect if the core enters reset before its acknowledge, and else completes with OKAY, so
