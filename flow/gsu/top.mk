@@ -17,7 +17,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/gsu/base
 
-.PHONY: bank-views top-synth top-floorplan top-place top-place-checks top-cts top-route top-finish
+.PHONY: bank-views top-synth top-floorplan top-place top-place-checks top-cts top-route top-detail-route top-finish
 
 # partition views
 # Written from the most advanced database of the partition's current run (none older than its
@@ -76,6 +76,10 @@ $(TOP_RESULTS)/4_cts.odb:
 
 top-route: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-route
+
+# detailed routing and fill again from the saved global route
+top-detail-route: | $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) --no-print-directory top-route

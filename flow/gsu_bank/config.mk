@@ -65,14 +65,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
 # routing
-# Run 8 ended global routing two gcells over on M4 once the hold buffers were in, which detailed
-# routing can clear, but the incremental route after repair refuses any overflow. Repair at this
-# stage is left out (hold was met after the tree).
+# Run 9 ended global routing with no overflow (M4 reserve 22%), so repair with global-route
+# parasitics runs again here: slew, the reset fanout's setup and hold at both corners.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = flow/gsu_bank/global_route.tcl
 
-# Detailed routing is bounded in this pass, with a violation report after every round so that
-# the hot spots can be read while it runs. With M3 to M5 reserved less than the platform's
-# quarter, run 8 stayed at 23,000 violations after three rounds.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 10 -drc_report_iter_step 1 -verbose 1
+# Run 9 stopped after ten rounds of detailed routing with 116 violations left, falling by about a
+# third a round, so the router gets thirty. A violation report follows every round.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1
