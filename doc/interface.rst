@@ -240,6 +240,12 @@ each element that some lane in ``cmd_lanes`` names is written with the data of t
 ``rsp_data`` is zero. ``rsp_lanes`` is ``cmd_lanes`` of the command, and zero with no command. ``rsp_data`` is zero in
 every lane not set in ``rsp_lanes`` in every cycle, including cycles with no command and cycles that write, so the top
 level merges the four responses with an OR. A read at edge t+1 sees a write at edge t to the same line.
+``rsp_valid`` is set for every command, read or write, including one with no lane set. The ``cmd_*`` fields other
+than ``cmd_valid`` have no effect in a cycle without a command.
+
+At an edge with ``rst_n`` low no command is taken, and after it ``rsp_valid``, ``rsp_lanes`` and ``rsp_data`` are
+zero, so commands in flight give no response. A write sampled at the edge before the first edge with ``rst_n`` low is
+still written at that edge. The memory keeps its contents through a reset, and a reset of one cycle is enough.
 
 SRAM models
 -----------

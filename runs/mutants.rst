@@ -29,3 +29,36 @@ Survivor 102
    then refreshed more often with the same values, which no register read can tell apart.
 
 CI runs mutants at the top level on every landing from now on.
+
+Partition mutants
+-----------------
+
+The whole sign-off run of partition run 9 drew 30 mutants over the partition and 20 in its control logic, all tested
+through ``gsu_tb`` with the partition at ``dut.u_bank0``. The benches caught 26 of the 30 and 17 of the 20, which
+passes both bars, and left seven survivors. Reading them against ``doc/interface.rst`` gave two better tests, added at
+commit 0321b26:
+
+- Stores that put exactly two lanes on every element of a line, each followed by a load of the line, over all pairings
+  of the 16 lanes and every bank, so that the higher lane of every pair must win on every element. This catches a
+  write-select priority bit stuck at 0 (survivor 29).
+- Stores cut by ``rst_n`` are read back. Each element that such a store names must hold its old value or the store's,
+  and a store whose data beat was not taken must leave the memory unchanged. With ``cmd_valid_q`` stuck at 1 (survivor 5)
+  the partition writes the previous store's data again after the reset.
+
+``signoff run signoff/gsu_bank.toml --only design,bench,mutants -j 2`` on that commit then caught 28 of 30 and 17 of 20::
+
+   PASS  mutants      2 of 2 items passed, 169 s
+     note: survivor 2 (all): rtl/gsu_clock_gate.sv:9: g_wdata[0].u_gate.test_enable inverted at pin SE of g_wdata[14].u_gate.u_icg
+     note: survivor 27 (all): rtl/gsu_clock_gate.sv:9: g_wdata[0].u_gate.test_enable inverted at pin SE of g_wdata[1].u_gate.u_icg
+     note: survivor 95 (control): rtl/gsu_bank.sv:185: mem_valid_q stuck at 1 in 'if (!rst_n) begin', in the logic of rsp_valid
+     note: survivor 97 (control): rtl/gsu_bank.sv:154: rst_n stuck at 0 in 'if (!rst_n) begin', in the logic of mem_valid_q
+     note: survivor 101 (control): rtl/gsu_bank.sv:153: mem_valid_q inverted
+
+Survivors 2 and 27 open a store data clock gate in every cycle. The flops behind it are read only in a write cycle,
+which opens the gate anyway, so no output changes and only power differs, as with survivor 9 at the top. Survivors
+95, 97 and 101 change only the partition's ``rsp_valid``, which the top never reads (``res_valid`` comes from the issue
+sideband), so no test of the top can see them. The partition now has a bench of its own (``tb/gsu_bank_tb.sv``, an
+``[[extra_bench]]`` of ``signoff/gsu_bank.toml``), which checks ``rsp_valid``, ``rsp_lanes`` and ``rsp_data`` at every
+edge against a reference memory, through resets in mid-traffic and a command in the first cycle after each. With it the
+same run caught 28 of 30 and 20 of 20. Sign-off does not count an extra bench at a release, so at a release the control
+figure is 17 of 20 again, which still passes its bar.

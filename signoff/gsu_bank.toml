@@ -31,6 +31,12 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The top never reads rsp_valid, so the partition also has a bench of its own.
+[[extra_bench]]
+top = "gsu_bank_tb"
+files = ["tb/gsu_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # port budgets of the partition, derived in the plan
 [[timing.port]]
 name = ["scan_*"]

@@ -7,15 +7,5 @@ source flow/lib/global_route.tcl
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# clock nets at default width and spacing
-# The global router takes the tree's non-default rule off congested clock nets one batch at a
-# time and starts its rounds again after each batch. With the spine's overflow in run r6 it had
-# begun a third pass after 50 minutes, so the rule is taken off every net before the route.
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr cleared
-  }
-}
-utl::info FLW 961 "non-default rule taken off $cleared nets"
+# The tree's non-default rules come off before the route, since the spine is congested.
+clear_non_default_rules

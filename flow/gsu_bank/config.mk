@@ -69,6 +69,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # parasitics runs again here: slew, the reset fanout's setup and hold at both corners.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Sign-off of run 9 read 185 pins over the slew limit and the reset fanout 88.7 ps short, where
+# global-route parasitics of the same database gave slews up to 344 ps and -53.1 ps. Repair here
+# keeps a fifth of the slew and capacitance limits and 60 ps of setup in hand for that gap.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 60
 export PRE_GLOBAL_ROUTE_TCL = flow/gsu_bank/global_route.tcl
 
 # Run 9 stopped after ten rounds of detailed routing with 116 violations left, falling by about a

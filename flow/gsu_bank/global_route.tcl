@@ -9,3 +9,7 @@ source flow/lib/global_route.tcl
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4 0.22
 set_global_routing_layer_adjustment M5 0.25
+
+# After repair the incremental route of run 10 met congestion and began taking the tree's rules
+# off the store data clock nets in batches, so they come off before the first route.
+clear_non_default_rules

@@ -16,3 +16,17 @@ if {[info commands gsu_stock_global_route] eq ""} {
     gsu_stock_global_route {*}$args
   }
 }
+
+# Clock nets at default width and spacing. Once a route is congested the global router takes the
+# tree's non-default rule off congested clock nets one batch at a time and starts its rounds again
+# after each batch, which took the top's first route past 50 minutes (run r6).
+proc clear_non_default_rules {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 961 "non-default rule taken off $cleared nets"
+}
