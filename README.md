@@ -62,7 +62,7 @@ failing test or report that asks for them, and CI runs the coverage check at the
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and `rtl/macros/` with the SRAM models |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, the partition's own bench and the scan and four-state benches |
 | `model/` | the Python reference model and the Murphi models of the handshakes and the issue pipeline |
 | `doc/` | the specification (`plan.rst`, `interface.rst`) and the design review (`design_review.rst`) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations for both levels, with the locked limits |
@@ -93,7 +93,7 @@ also targets of their own:
 
 | Target | Check |
 |---|---|
-| top run r6 clock tree step | both levels flat in OpenSTA with every level's final netlist and extracted parasitics, SS and FF, both modes: setup and hold by path class, H-tree tap spread, insertion and skew across the hierarchy |
+| `make flat-timing` | both levels flat in OpenSTA with every level's final netlist and extracted parasitics, SS and FF, both modes: setup and hold by path class, H-tree tap spread, insertion and skew across the hierarchy |
 | `make scan-shift` | a shift through every scan chain of both levels on the final netlists (Icarus) |
 | `make xcheck`, `make xcheck-netlist` | a four-state simulation in which no control output is unknown after reset, on the RTL or the final netlists |
 | `make check-targets` | utilization against 52% and 48%, channel width, SLVT share, hold buffer area and static drop at each level |
