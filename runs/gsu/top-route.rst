@@ -158,3 +158,25 @@ the routed partition, their clock latency will be lower, and the top's hold must
 The placement after the tree is drawn in ``top-cts.png`` (partitions light grey, queue SRAMs dark grey, store buffer
 green, request input blue, sort red, rank pink, result merge cyan, AHB and core registers olive, issue black, key purple). The store
 buffer's 3,072 flops fill the west half of the spine around the queue SRAMs, which is where the overflow lies.
+
+Run r6 again: views, rip-up rounds and a lying-SRAM trial
+---------------------------------------------------------
+
+The partition's views were written again from its routed database (run 9, ``6_final.odb`` with its SPEF, one corner to
+a session). Their clock to output is lower than the tree's views, for example 419.8 ps against 440.5 ps for
+``rsp_data[0]`` at SS into 11.5 fF. The top's tree step on the same placement then gave a database identical byte for
+byte to run r6's, with the same 6,427 hold buffers and the same -20.26 ps. No path through a partition pin is near a
+repair threshold: the partitions' registers are clocked about 60 ps before the spine's, the responses have over
+300 ps of hold slack, and the failing setup paths are the store buffer gate enables inside the spine.
+
+A global route of that database with 25 rip-up rounds in place of 5 (variant ``gr25``) was stopped after 10 rounds
+and 36 minutes. The sum of the congestion report's overflow fell from 37,302 after 5 rounds to 29,137 after 10, so the
+router is still spreading the buses further from the spine, but at that rate the route would not be clean within the
+pass.
+
+A floorplan trial (variant ``fp2``) laid the five queue SRAMs down along the spine in two rows, three turned R270 with
+their pins up and two turned R90 with their pins down, backs together at mid-height, and split the request pins into
+one band above and one below them. The SRAMs then block M1 to M4 over 16.7 um of the spine's height instead of 28 um.
+Detailed placement failed twice with 1,892 edge spacing and 302 padding violations left by legalization, and the
+detailed improver stopped on them (``bad optional access`` in ``improve_placement``). The cause was not found, so the
+trial has no global route figure, and the plan's upright pairs stay.
