@@ -78,6 +78,8 @@ foreach inst [$block getInsts] {
   lappend ::htree_fixed [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
 }
 
+# A net never takes the name of a tree buffer, because Verilog gives nets and instances one
+# namespace and the final netlist would not compile (run r6).
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -184,7 +186,7 @@ foreach side {west east} column_x [list $west_x $east_x] north {u_bank0 u_bank1}
   inward {1 -1} {
   set column [place_clock_buffer htree_column_$side $column_x $spine_middle]
   [$column findITerm A] connect $arms
-  set column_net [new_net htree_column_$side]
+  set column_net [new_net htree_column_${side}_clk]
   [$column findITerm Y] connect $column_net
 
   foreach partition [list $north $south] offset {1 -1} {
@@ -198,19 +200,19 @@ foreach side {west east} column_x [list $west_x $east_x] north {u_bank0 u_bank1}
   # The tap drives the same wire length into the same buffer as a partition leaf.
   set tap [place_clock_buffer htree_tap_$side [expr {$column_x + $inward * 1.5}] $spine_middle]
   [$tap findITerm A] connect $column_net
-  set tap_net [new_net htree_tap_$side]
+  set tap_net [new_net htree_tap_${side}_clk]
   [$tap findITerm Y] connect $tap_net
   set spine_root [place_clock_buffer htree_spine_$side [expr {$column_x + $inward * $leaf_length}] $spine_middle]
   [$spine_root findITerm A] connect $tap_net
-  set spine_net [new_net htree_spine_$side]
+  set spine_net [new_net htree_spine_${side}_clk]
   [$spine_root findITerm Y] connect $spine_net
   foreach iterm [dict get $halves $side] {
     $iterm connect $spine_net
   }
 }
 
-foreach net_name {clk htree_trunk htree_arms htree_column_west htree_column_east htree_tap_west htree_tap_east \
-  htree_spine_west htree_spine_east htree_u_bank0 htree_u_bank1 htree_u_bank2 htree_u_bank3} {
+foreach net_name {clk htree_trunk htree_arms htree_column_west_clk htree_column_east_clk htree_tap_west_clk \
+  htree_tap_east_clk htree_spine_west_clk htree_spine_east_clk htree_u_bank0 htree_u_bank1 htree_u_bank2 htree_u_bank3} {
   [$block findNet $net_name] setSigType CLOCK
 }
 
