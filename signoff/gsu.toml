@@ -36,11 +36,49 @@ lef = "build/gsu_bank/views/gsu_bank.lef"
 gds = "build/gsu_bank/results/asap7/gsu_bank/base/6_final.gds"
 lib = { slow = "build/gsu_bank/views/gsu_bank_ss.lib", typical = "build/gsu_bank/views/gsu_bank_tt.lib", fast = "build/gsu_bank/views/gsu_bank_ff.lib" }
 
+# inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "req_base[12]", "req_base[13]", "req_base[14]", "req_base[15]"]
+reason = "registers are word-aligned and taken whole, htrans[0] only tells SEQ from NONSEQ, hwdata bits 30 to 17 belong to no register, and element addresses are taken modulo 4096 so the base's top four bits drop out"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through gsu_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the core reset still reaches only its synchronizer"
+
+# register handshakes between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.ahb_reset_request", "u_regs.u_ahb.bound_request", "u_regs.u_ahb.clear_request", "u_regs.u_ahb.core_reset_echo", "u_regs.u_ahb.snapshot_ack", "u_regs.u_core.ahb_reset_echo", "u_regs.u_core.core_reset_request", "u_regs.u_core.snapshot_request"]
+reason = "toggle requests and acknowledges, each through a gsu_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.bound_data"]
+to = ["u_regs.u_core.bound"]
+reason = "the bound is held in hclk from its request toggle until the acknowledge, and the core takes it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.snapshot_fault_valid", "u_regs.u_core.snapshot_fault_tag", "u_regs.u_core.snapshot_fault_lane", "u_regs.u_core.snapshot_fault_index", "u_regs.u_core.snapshot_count", "u_regs.u_core.snapshot_clear_echo", "u_regs.u_core.snapshot_bound_echo"]
+reason = "the snapshot is held in clk from its request toggle until the acknowledge, and the AHB side takes it on the synchronized toggle"
+
+# The scan inputs are read only through the chains, which functional mode holds off with scan_en.
+# Into a partition they meet its timing model, where the case analysis on scan_en cannot follow.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are not read in functional mode, in which scan_en holds every chain off"
 
 # Port entries beside the specification's, which cover the functional mode: drivers of the clocks, resets and
 # scan enable, the scan ports' load in functional mode, and in shift mode the functional ports at their own budgets.
