@@ -65,18 +65,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
 # routing
-# Run 9 ended global routing with no overflow (M4 reserve 22%), so repair with global-route
-# parasitics runs again here: slew, the reset fanout's setup and hold at both corners.
+# Repair at global route (run 10) found 543 hold endpoints, the worst at the SRAM write data pins,
+# and put in 564 buffers, and the incremental route that follows had not ended after 2 h 10 min.
+# Repair at this stage stays off until the partition has an ECO after routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/gsu_bank/global_route.tcl
 
 # Sign-off of run 9 read 185 pins over the slew limit and the reset fanout 88.7 ps short, where
-# global-route parasitics of the same database gave slews up to 344 ps and -53.1 ps. Repair here
-# keeps a fifth of the slew and capacitance limits and 60 ps of setup in hand for that gap.
+# global-route parasitics of the same database gave slews up to 344 ps and -53.1 ps. Repair after
+# placement and after the tree keeps a fifth of the slew and capacitance limits and 60 ps of setup
+# in hand for that gap.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 60
-export PRE_GLOBAL_ROUTE_TCL = flow/gsu_bank/global_route.tcl
 
 # Run 9 stopped after ten rounds of detailed routing with 116 violations left, falling by about a
 # third a round, so the router gets thirty. A violation report follows every round.
