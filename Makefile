@@ -47,7 +47,7 @@ pictures:
 	GDS=$(BUILD)/gsu_bank/results/asap7/gsu_bank/base/6_final.gds PNG=$(BUILD)/pictures/gsu_bank-route.png \
 	  LAYERS="30 40 50" klayout -zz -r scripts/gds_picture.py
 	GDS=$(BUILD)/gsu/results/asap7/gsu/base/6_final.gds PNG=$(BUILD)/pictures/gsu-route.png \
-	  LAYERS="40 50 60 70" klayout -zz -r scripts/gds_picture.py
+	  LAYERS="40 60" klayout -zz -r scripts/gds_picture.py
 
 .PHONY: pictures
 

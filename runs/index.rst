@@ -3,9 +3,8 @@ Runs
 
 Every run that decided something, with its record. Figures are at SS in functional mode, from placement with ideal
 clocks up to the first full pass. Figures of partition run 9 and top run r6 come from their sign-off runs, with
-extracted parasitics, the worst hold over all corners, and the router's violation count. Top run r6 stopped in its
-second round of detailed routing, so its timing is from the clock tree step (placement parasitics, both corners
-loaded) and its violations from the first round.
+extracted parasitics, the worst hold over all corners and modes, and the router's violation count after its last
+round.
 
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 Level     Run        Stage reached    WNS (ps)  TNS (ps)  Hold (ps)   GR overflow   DRC       Area (um2, cells/total)
@@ -21,9 +20,10 @@ gsu       spine 48   global placement +2.9      0         not read    197,328   
 gsu       final      global placement 0 (met)   0         met (FF)    220,264       not run   see record
 gsu       r3         global placement +4.8      0         +0.5 (FF)   not run       not run   5,345 (cells)
 gsu_bank  9          GDS, sign-off    -88.7     -3,967    -5.9 (FF)   0             116       3,050 / 5,297
-gsu       r6         detailed route   -20.3     -255      +2.0        88,873        191,883   6,000 (cells)
+gsu       r6         GDS, sign-off    -263.8    -49,870   -122.8      88,873        126,341   6,000 / 7,170
+gsu_bank  10         global route     stopped in the incremental route after repair (2 h 10 min)
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Records:
-``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition run 9), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r6), ``mutants.rst`` (the first
-mutant run). The Murphi model runs are recorded in ``model/murphi/README.rst``.
+``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 and 10), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r6, with the trials on r6), ``mutants.rst`` (the first
+mutant run and the partition's survivors). The Murphi model runs are recorded in ``model/murphi/README.rst``.

@@ -180,3 +180,97 @@ one band above and one below them. The SRAMs then block M1 to M4 over 16.7 um of
 Detailed placement failed twice with 1,892 edge spacing and 302 padding violations left by legalization, and the
 detailed improver stopped on them (``bad optional access`` in ``improve_placement``). The cause was not found, so the
 trial has no global route figure, and the plan's upright pairs stay.
+
+Run r6: detailed route to the end of its bound, and GDS
+-------------------------------------------------------
+
+Detailed routing ran again from run r6's global route (``make top-detail-route``, eight threads) with the end
+iteration of 1, which is rounds 0 and 1. Round 0 gave the same 191,883 violations as before, and round 1 ended at::
+
+   [INFO DRT-0199]   Number of violations = 126341.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   8090    668   5705    177   7421    241   3343    329  14913    564   2443
+   eolKeepOut           0   8406      0   6959      0  13466      0   7936      0   9100      0   2847
+
+The step took 2 h 16 min (peak 25.4 GB). Shorts (43,900) and end-of-line keep-outs (48,700) are still most of the
+violations, and M6 shorts grew from 11,600 to 14,900 while every lower layer fell, which is the bisection over the
+west partitions that global route already showed. The router was stopped at its bound, not at convergence: a third
+of the violations went in one round, and no round can clear an overflow that the global route left.
+
+Fill, the final report and the GDS merge with the partition's GDS (run 9) followed. The flow's final report, with its
+own extraction at SS, reads::
+
+   tns max -41567.38
+   wns max -263.80
+   Design area 48095 um^2 88% utilization.
+
+and a hold miss of -97.2 ps from ``st_data[406]`` into the store buffer. Both come from the clock tree after routing:
+the store buffer's lane clocks reach their flops at 746 ps, against 224 ps at the partition clock pins, because their
+nets detour round the congestion (a lane clock buffer drives 51 fF with a 176 ps slew). After the clock tree the same
+registers were at about 546 ps.
+
+The final netlist would not compile in Icarus or Verilator, since the H-tree script had given three pairs of buffers
+and nets the same name (``htree_column_west`` and so on), which Verilog does not allow. The script now names the nets
+``*_clk``, and the six nets of run r6's final database were renamed to those names in a session of their own, which
+wrote the database, DEF, netlist and SPEF again. The layout and GDS are unchanged by it.
+
+Run r6: sign-off and the project's checks
+-----------------------------------------
+
+``signoff run signoff/gsu.toml --record`` ran on the final database with the partition's views and GDS of run 9, and
+a second run with ``--only timing,placement,macros,grid,power,ir`` gave the extracted parasitics that flat timing
+reads. The whole run ends in FAIL. It passes lock, design, bench, coverage, gatesim (22 items on the final netlist),
+size, equiv, rtl, placement, grid, macros, power, parasitics and corners. Its misses::
+
+   FAIL  slack        setup/func/SS: -0.2638 ns, u_regs.u_core.bound[16]$_DFF_P_/QN to u_req_in.fault_index[15]$_DFF_P_/D; 869 of 18650 endpoints miss, by 49.87 ns in all
+                      hold/shift/SS: -0.12277 ns, scan_in[40] to u_store_buf.g_entry[0].g_lane[6].word_q[20]$_DFF_P_/SI; 162 of 25731 endpoints miss
+                      hold/func/FF: -0.079617 ns, u_store_buf.g_entry[2].g_lane[6].word_q[25]$_DFF_P_/QN to u_store_buf.g_entry[0].g_lane[6].word_q[9]$_DFF_P_/SI; 880 of 18625 endpoints miss
+   FAIL  electrical   slew/func/SS: 3238 pins over; worst u_req_in.u_gate.u_icg/SE 1.18 ns (at most 0.32)
+                      capacitance/func/SS: 16 pins over; worst _45981_/Y 107.1 fF (at most 92.16)
+   FAIL  ir           drop/VDD: 15.709 % (at most 2), 110 mV at u_bank2 (64.992, 42.66)
+                      drop/VSS: 21.984 % (at most 2), 154 mV at hold19056 (2.403, 83.7)
+   FAIL  lvs          shorts: 905 shorts: VDD to VSS to _00005_ to _00007_, req_index[218] to st_data[227], ...
+   FAIL  routing      4 of 44 items passed (the router's leftover shorts, cut spacing and end-of-line violations)
+   FAIL  structure    unread_input: 21 unread inputs not listed under [[allow]]
+   FAIL  crossings    unlisted/func: 147 crossings with no [[crossing]] entry
+
+Structure and crossings were gaps in the configuration, not in the design. The AHB inputs that no register reads
+(``haddr[1:0]``, ``htrans[0]``, ``hwdata[30:17]``) and the base's top four bits are now listed, and the register
+handshakes are listed as toggle synchronizers with the bound and snapshot as qualified held data, which sign-off
+verified. A run of ``--only structure,crossings`` on the same database then passed both (7 of 7 and 10 of 10 items).
+
+Power is 404 mW, of which the four partitions take 83.36 mW each from their own run. The drop is far over the top's
+2% share on both rails, worst at the west edge of the spine and inside the south-west partition, and needs a look
+at the grid between the bumps and the partitions' M5 pins before the next pass. The flow's own report, with the M9
+straps as the source, read 10.75%.
+
+The slew misses start at the scan enable, whose net reaches every clock gate and scan flop of the spine: the worst
+pins are clock gate test enables at 1.18 ns. The setup misses are register paths inside the spine, where the routed
+clock tree delays the store buffer and request registers, and the hold misses are the store buffer's scan and data
+inputs, whose clocks arrive late for the same reason.
+
+``make flat-timing`` (both levels flat in OpenSTA with the sign-off parasitics of r6 and of partition run 9) ran
+88 items and failed 30::
+
+   FAIL func/SS/setup/spine_to_spine: worst -263.8 ps at u_req_in.fault_index[15]$_DFF_P_/D, 770 of 12918 endpoints failing
+   FAIL func/SS/setup/spine_to_partition: worst -199.7 ps at u_bank2/rsp_data[857]$_DFF_P_/D, 2013 of 8684 endpoints failing
+   FAIL func/SS/hold/port_to_spine: worst -117.4 ps at u_store_buf.g_entry[0].g_lane[6].word_q[22]$_DFF_P_/D, 672 of 3617 endpoints failing
+   FAIL func/FF/hold/partition_to_spine: worst -9.0 ps at u_result.res_data[471]$_DFF_P_/D, 5 of 1040 endpoints failing
+   FAIL func/SS/htree_taps: spread 30.0 ps, limit 15 ps (u_bank0/clk 282.9, u_bank1/clk 253.2, u_bank2/clk 283.3, u_bank3/clk 253.4, htree_tap_west 280.0, htree_tap_east 253.9 ps)
+   FAIL func/SS/insertion: latest 793.8 ps over 15547 registers and 37 macros, limit 600 ps
+   FAIL func/SS/skew: spread 284.0 ps over both levels (509.8 to 793.8 ps), limit 100 ps
+   FAIL func/SS/boundary_skew: largest -250.5 ps over 25688 crossing paths, limit 100 ps
+   PASS func/SS/setup/partition_to_spine: worst 76.7 ps at u_result.res_data[4]$_DFF_P_/D, 0 of 1040 endpoints failing
+   PASS func/SS/hold/spine_to_partition: worst 185.7 ps at u_bank3/cmd_lanes_q[7]$_DFF_P_/D, 0 of 8684 endpoints failing
+
+The H-tree is matched within each column (the west partitions and the west tap at 280.0 to 283.3 ps, the east ones
+at 253.2 to 253.9 ps), but the west arm arrives 30 ps after the east one: its routed wire from the centre buffer runs
+through the congested west half. The spine-to-partition misses are the partition's own reset path of run 9 seen flat.
+Hold inside the partitions (-6.0 ps at FF) is run 9's miss at the SRAM write data.
+
+``make scan-shift`` passed all 64 chains of the top on the final netlists (224 flops in the longest, 238 s).
+``make xcheck-netlist`` failed as expected: on the gate netlists ``req_ready`` is unknown at 248 of 253 ``clk`` edges
+after reset and every ``scan_out`` at all of them, so no request was taken and the result outputs were never checked.
+The failure was expected where the registers of the reset handshakes, which have no reset, hold an unknown at
+the gate level, but that cause has not been traced on this run. The targets script passed utilization at the start (48.2%), channels (9.072 um),
+SLVT share (13.7%) and hold buffer area (7.81%) on the final database, 57.1% of the spine routed.

@@ -92,3 +92,26 @@ endpoints, which put 581 nets back into routing. Detailed routing then re-routed
 routed. The cause is not found yet. The global router does hold the routes after the database is read (a session
 that reads it and runs an empty incremental route keeps them), so the next pass looks at what the detailed router is
 given. The ECO stays open, and the figures above are the partition's.
+
+Run 10: repair at global route
+------------------------------
+
+Run 10 started from run 9's tree (``4_cts.odb``) with repair at global route switched on, after reading where the
+flow and sign-off part. With global-route parasitics, run 9's own database already showed the reset path at
+-53.1 ps (sign-off: -88.7 ps) and slews up to 344 ps (sign-off: 411 ps), and the tree step had timed the port budgets
+from a register chosen on placement parasitics. The run therefore repaired with a fifth of the slew and capacitance
+limits in hand and 60 ps of setup margin, and took the tree's non-default rules off before the route. The repair
+itself went well::
+
+   [INFO RSZ-0034] Found 11 slew violations.
+       final |  0 |  48 |  1 |  0 |  1 | +0.0% |  60.101 |  0.0 |  0.0 |  0 | g_wdata\[1\].u_gate.u_icg/ENA
+   [INFO RSZ-0046] Found 543 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 564 hold buffers.
+
+Setup went from -3.7 ps to +60.1 ps against the margin with 48 resized cells, and hold was repaired to its 10 ps margin
+for 1.8% more area. The incremental global route after the hold repair then ran in maze routing
+(``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``) for 2 h 10 min without ending, and was
+stopped. The 564 buffers went in where the SRAM write data pins and their channels are already the most crowded part
+of the partition. Repair at global route is off again, the margins stay for the repair after placement and after the
+tree, and the partition's figures are still run 9's. The next pass repairs the routed database instead, following the
+ECO recipe in which the wires of each touched net are destroyed and the detailed router is given only those nets.

@@ -7,47 +7,53 @@ stage sends each bank at most one line per cycle. The design is implemented in t
 100 C) as two levels: the partition, placed four times about a horizontal spine, and the top level with the request
 queue, sort, issue, store buffer, result merge and AHB-Lite registers.
 
-![Routed partition](runs/gsu_bank/route.png)
+![Routed top](runs/gsu/route.png)
 
-The picture shows the routed partition of run 9 (`runs/gsu_bank/route.rst`), drawn from its GDS by
-`scripts/gds_picture.py` with M3 in green, M4 in red and M5 in purple: the eight SRAMs along the north edge with their
-pin channels, the logic below them, and the spine-edge pins along the south edge. The top has no routed picture yet,
-because its detailed routing has not finished. Its placement after the clock tree (run r6) is in
-`runs/gsu/top-cts.png`.
+The picture shows the routed top of run r6 (`runs/gsu/top-route.rst`), drawn from its GDS with the partition GDS in
+it by `scripts/gds_picture.py`, with M4 in red and M6 in orange. The four partitions sit in the corners, the spine runs
+across the middle, and the M6 buses fill the spine and spread far over the west partitions, where the store data,
+the store broadcast and the west responses cross side by side. The routed partition alone is in
+`runs/gsu_bank/route.png`.
 
 ## Status
 
-The first full pass has run at full size. The partition has gone from RTL to GDS with scan, its clock tree and
-routing, and through a whole `signoff run`. The top has gone through scan, its clock tree with the H-tree and global
-routing, and stopped in detailed routing. Nothing is signed off. The partition's sign-off ends in FAIL on routing,
-drc, lvs, slack and electrical, each listed in `signoff/pending` with its figure (run 9, `runs/gsu_bank/route.rst`).
-It routes without overflow but ends detailed routing with 116 violations, and misses setup by 89 ps at SS and hold by
-6 ps at FF, because no repair runs after the clock tree. The top (run r6, `runs/gsu/top-route.rst`) still overflows at
-global route (88,873) in the west half of the spine, where four 1,024-bit buses cross side by side, and its first
-round of detailed routing ended at 191,883 violations. The top's GDS, its sign-off, flat timing and the top's own
-scan, four-state and target checks on final data have not run, and are listed as open. The SRAM timing rests on the
-kit's typical-only view, so SRAM paths are estimates.
+The first full pass has reached a whole `signoff run` at both levels, at full size. Nothing is signed off, and every
+miss is listed in `signoff/pending` with its figure.
+
+The partition (run 9, `runs/gsu_bank/route.rst`) routes without overflow and ends detailed routing with 116
+violations. Its sign-off ends in FAIL on routing, drc, lvs, slack and electrical: setup misses by 89 ps at SS on the
+reset fanout and hold by 6 ps at FF, because no repair runs after the clock tree. Repair at global route was tried in
+run 10 and stopped in the incremental route that follows it.
+
+The top (run r6, `runs/gsu/top-route.rst`) overflows at global route (88,873) in the west half of the spine, and its
+detailed routing was stopped after two rounds at 126,341 violations. It was streamed with the partition's GDS and
+taken through sign-off, which ends in FAIL. After routing, the store buffer's clocks detour round the congestion, so
+setup misses by 264 ps at SS, insertion reaches 794 ps and the H-tree taps spread over 30 ps. The static drop reads
+15.7% on VDD and 22.0% on VSS at 404 mW, against a share of 2%. Scan shift passes through all 64 chains of the final
+netlists, and the four-state check of the netlists fails because `req_ready` stays unknown after reset. One `make
+signoff` run from a clean checkout has not been made. The SRAM timing rests on the kit's typical-only view, so SRAM
+paths are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns | partition -88.7 ps (TNS -3.97 ns, 114 endpoints), top -20.3 ps (TNS -255 ps) after its clock tree with placement parasitics | partition sign-off run 9, top run r6 clock tree step |
-| Hold at every corner | 0 ps | partition -5.9 ps at FF (20 endpoints), top +2.0 ps after its clock tree | same |
+| Core clock at SS, 5% OCV | 1.0 ns | partition -88.7 ps (TNS -3.97 ns, 114 endpoints); top -263.8 ps (TNS -49.9 ns, 869 endpoints), the same in flat timing | partition sign-off run 9, top sign-off run r6, `make flat-timing` on r6 |
+| Hold at every corner | 0 ps | partition -5.9 ps at FF (20 endpoints); top -122.8 ps (shift, SS), -117.4 ps flat in functional mode | same |
 | Load latency, queue empty, no conflict | at most 18 cycles | 14 cycles | bench `workload`, partition sign-off run 9 |
 | Throughput with no bank conflict | 1 request per cycle | 1.00 cycles per request | bench `workload` |
 | Excess issue cycles over the busiest bank's lines | 0 | 0 | bench `workload` |
 | Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | 99.3% of lines, 97.1% of branches (the partition's RTL alone: 100% and 100%) | `signoff run --only coverage` at the top in CI, commit 5e4bd3b; partition sign-off run 9 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 (`runs/mutants.rst`); 93.3% and 95.0% in CI at commit 5e4bd3b | mutant runs |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 28 of 30 and 19 of 20, 93.3% and 95.0% in CI at commit 5e4bd3b; partition 28 of 30 and 20 of 20 with its own bench (`runs/mutants.rst`) | mutant runs |
 | Partition utilization | 52% at the start | 49.4% at the start, 53.0% routed | `make check-targets`, run 9 |
-| Spine utilization | 48% at the start | 48.2% at the start, 57.1% at global route | `scripts/check_targets.sh` on run r6 |
+| Spine utilization | 48% at the start | 48.2% at the start, 57.1% routed | `scripts/check_targets.sh` on run r6 |
 | Outline | about 1.3 times as wide as tall | 265.68 x 214.38 um (1.24), partition 126.144 x 81.0 um | floorplans |
 | Channel between partition columns | at most 10 um | 9.07 um | top floorplan |
-| SLVT share | at most 25% a level | partition 13.8%, top 13.7% of cells | `make check-targets` |
-| Hold buffer area | under 10% of cell area a level | partition 7.27% (3,043 buffers), top 7.81% (6,428) | `make check-targets` |
-| Static IR drop | 3% (1% partition, 2% top) | partition 0.48% (sign-off), top not run | partition sign-off run 9 |
-| H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | tap arrivals 223.3 to 230.5 ps at SS (placement parasitics), spine registers 546 ps mean and 624 ps worst; flat timing not run | top run r6 clock tree step |
-| Detailed routing | no violation | partition 116 after ten rounds, top 191,883 after one round | run records |
+| SLVT share | at most 25% a level | partition 13.8%, top 13.7% of cells | `scripts/check_targets.sh` on runs 9 and r6 |
+| Hold buffer area | under 10% of cell area a level | partition 7.27% (3,043 buffers), top 7.81% (6,428) | `scripts/check_targets.sh` on runs 9 and r6 |
+| Static IR drop | 3% (1% partition, 2% top) | partition 0.48%; top 15.7% (VDD) and 22.0% (VSS) at 404 mW | sign-off runs 9 and r6 |
+| H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 30.0 ps apart at SS (25.0 at FF), insertion 793.8 ps at SS (463.5 at FF), skew 284.0 ps at SS | `make flat-timing` on run r6 |
+| Detailed routing | no violation | partition 116 after ten rounds, top 126,341 after two rounds | run records |
 | Global route overflow | 0 | partition 0, top 88,873 | run records |
-| Sign-off | SIGNOFF PASS at every level | partition FAIL, misses in `signoff/pending`; top not run | partition sign-off run 9 |
+| Sign-off | SIGNOFF PASS at every level | partition FAIL (run 9), top FAIL (run r6), misses in `signoff/pending` | sign-off runs |
 
 `LINE_ELEMS` is 8: with 4 the partition has 15,563 cells at synthesis against 19,639, further from the planned 26,000.
 
