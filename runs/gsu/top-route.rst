@@ -274,3 +274,8 @@ after reset and every ``scan_out`` at all of them, so no request was taken and t
 The failure was expected where the registers of the reset handshakes, which have no reset, hold an unknown at
 the gate level, but that cause has not been traced on this run. The targets script passed utilization at the start (48.2%), channels (9.072 um),
 SLVT share (13.7%) and hold buffer area (7.81%) on the final database, 57.1% of the spine routed.
+
+``make handoff`` then wrote the top's abstract and its Liberty views at SS, TT and FF (one corner to a session) from
+the final database, and gathered GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into ``build/handoff``. The
+SDC of both levels sources the sign-off command's ``sdc.tcl`` for its clock arrival procedures, so an integrator needs
+that file or the budgets written out as plain delays.

@@ -30,7 +30,7 @@ detailed routing was stopped after two rounds at 126,341 violations. It was stre
 taken through sign-off, which ends in FAIL. After routing, the store buffer's clocks detour round the congestion, so
 setup misses by 264 ps at SS, insertion reaches 794 ps and the H-tree taps spread over 30 ps. The static drop reads
 15.7% on VDD and 22.0% on VSS at 404 mW, against a share of 2%. Scan shift passes through all 64 chains of the final
-netlists, and the four-state check of the netlists fails because `req_ready` stays unknown after reset. One `make
+netlists, and the four-state check of the netlists fails because `req_ready` stays unknown after reset. `make handoff` builds the views of both levels from these databases. One `make
 signoff` run from a clean checkout has not been made. The SRAM timing rests on the kit's typical-only view, so SRAM
 paths are estimates.
 
