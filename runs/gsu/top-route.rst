@@ -234,6 +234,17 @@ size, equiv, rtl, placement, grid, macros, power, parasitics and corners. Its mi
    FAIL  structure    unread_input: 21 unread inputs not listed under [[allow]]
    FAIL  crossings    unlisted/func: 147 crossings with no [[crossing]] entry
 
+The run ended at::
+
+   SIGNOFF FAIL gsu (not signed off): 20 passed; failed: structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels, faults; not applicable: frozen, antenna, record
+
+DRC drew 119 of the die's 594 windows and found 14,150 markers in 19 rules that stock blocks keep clean, led by
+M4.S.2 (3,536), M5.S.2 (1,945), M4.AUX.3 (1,896) and M4.S.1 (1,488), all round the queue SRAMs and the west spine
+where the router gave up. Clocks failed on port skew (139.8 ps at SS against 50 ps, 1,466 of 4,424 port registers) and
+on a 162.9 ps clock slew at TT, both at the store buffer's lane clocks. Levels fails because the partition has not
+passed a whole run, and the fault that delays a partition return cannot be judged while flat timing fails without it.
+The run took 65 minutes at six cores, most of it in DRC.
+
 Structure and crossings were gaps in the configuration, not in the design. The AHB inputs that no register reads
 (``haddr[1:0]``, ``htrans[0]``, ``hwdata[30:17]``) and the base's top four bits are now listed, and the register
 handshakes are listed as toggle synchronizers with the bound and snapshot as qualified held data, which sign-off
