@@ -250,10 +250,15 @@ Structure and crossings were gaps in the configuration, not in the design. The A
 handshakes are listed as toggle synchronizers with the bound and snapshot as qualified held data, which sign-off
 verified. A run of ``--only structure,crossings`` on the same database then passed both (7 of 7 and 10 of 10 items).
 
-Power is 404 mW, of which the four partitions take 83.36 mW each from their own run. The drop is far over the top's
-2% share on both rails, worst at the west edge of the spine and inside the south-west partition, and needs a look
-at the grid between the bumps and the partitions' M5 pins before the next pass. The flow's own report, with the M9
-straps as the source, read 10.75%.
+Power is 404 mW, of which the four partitions take 83.36 mW each from their own run, about 7 W/mm2 over the die
+against the 2.8 W/mm2 that the plan took for the SRAMs alone. The drop is far over the top's 2% share on both rails.
+Binned by 30 um tile from ``ir/VSS.voltage.csv`` and ``ir/VDD.voltage.csv``, the partitions' supply points sit 89 to
+110 mV off their rail, the west third of the spine reaches 142 to 154 mV on VSS (47 to 87 mV on VDD), and the east
+half of the spine stays within 8 to 49 mV. The partitions draw 120 mA each through M9 and M8 straps of 1.6 um, which
+at 0.4 ohm a square on M9 come to about 7.5 ohm over a 30 um bump pitch. Whether the west spine's rows beside the
+queue SRAMs lose their M5 straps over the macros has not been checked yet. The next pass needs wide M8 and M9 straps under each bump row with feed points
+over the bump's width, and straps across the SRAM column. The flow's own report, with the M9 straps as the source,
+read 10.75%.
 
 The slew misses start at the scan enable, whose net reaches every clock gate and scan flop of the spine: the worst
 pins are clock gate test enables at 1.18 ns. The setup misses are register paths inside the spine, where the routed
