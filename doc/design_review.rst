@@ -21,7 +21,7 @@ case, and its state on the design as it stands.
        response register held. The OR merge returns A's bits in B's lane.
      - high
      - ``rsp_data`` is zero in every lane not set in ``rsp_lanes`` in every cycle, including idle and write cycles.
-     - ``basic`` (A/B load pairs with opposite patterns from two banks, a store between them) and the zero check on every inactive lane of every beat in every run. Passes on RTL; netlist runs not yet made.
+     - ``basic`` (A/B load pairs with opposite patterns from two banks, a store between them) and the zero check on every inactive lane of every beat in every run. Passes on RTL, and on the final netlists in the sign-off gatesim runs of partition run 9 and top run r6.
    * - 2
      - Store S with ``n`` of 1 reaches issue while its data has not arrived, and a load of the same element one cycle
        behind it advances. S is lost or overtaken.
@@ -76,7 +76,7 @@ case, and its state on the design as it stands.
      - high
      - The project's own models with the LEF's pins, write under mask, and a stated rule for a read and a write of one
        address at one edge.
-     - ``basic`` (zeros stored over ones, then loaded) and the queue traffic of every run. Passes on RTL; netlist runs not yet made.
+     - ``basic`` (zeros stored over ones, then loaded) and the queue traffic of every run. Passes on RTL, and on the final netlists in the sign-off gatesim runs of partition run 9 and top run r6.
    * - 11
      - The top did not fit a 21 um spine at 59% utilization, with 28 um queue SRAMs.
      - high
@@ -97,13 +97,13 @@ case, and its state on the design as it stands.
      - high
      - Each rail's bumps every 30 um with one feed point per bump, and the strap widths and the M6 and M7 share for
        power written in the plan.
-     - Static IR drop of the top with the bump sources. Not run yet.
+     - Static IR drop of the top with the bump sources. Fails: 15.7% (VDD) and 22.0% (VSS) at 404 mW in sign-off run r6, so the fix is not yet enough (``runs/gsu/top-route.rst``).
    * - 15
      - The spine tap arrived one buffer stage early, about 50 ps against the 15 ps limit.
      - high
      - The spine taps are third leaves of the column buffers with matched wire and load, and the partition ports get
        hold budgets as well as setup budgets.
-     - Tap arrivals at SS and FF from the flat timing script. Not run yet, since the H-tree is not built.
+     - Tap arrivals at SS and FF from the flat timing script. Fails on run r6: each column's partition pins and tap lie within 3.3 ps, but the west arm is 30.0 ps later than the east at SS (25.0 ps at FF) after routing.
    * - 16
      - The buffer holds one beat, and two stores with ``n`` of 1 follow each other with the second beat late. Both pass
        a test against the held count, and the second writes stale data.
@@ -137,4 +137,4 @@ case, and its state on the design as it stands.
      - medium
      - None needed in the limits. The sign-off command adds each hardened block's own measured power, its 32 macros at
        4 mW included, at the block's supply pins.
-     - Static IR drop of the top with each partition's own power. Not run yet.
+     - Static IR drop of the top with each partition's own power. Sign-off run r6 counted 83.36 mW for each partition, and the drop fails as under 14.
