@@ -255,9 +255,10 @@ against the 2.8 W/mm2 that the plan took for the SRAMs alone. The drop is far ov
 Binned by 30 um tile from ``ir/VSS.voltage.csv`` and ``ir/VDD.voltage.csv``, the partitions' supply points sit 89 to
 110 mV off their rail, the west third of the spine reaches 142 to 154 mV on VSS (47 to 87 mV on VDD), and the east
 half of the spine stays within 8 to 49 mV. The partitions draw 120 mA each through M9 and M8 straps of 1.6 um, which
-at 0.4 ohm a square on M9 come to about 7.5 ohm over a 30 um bump pitch. Whether the west spine's rows beside the
-queue SRAMs lose their M5 straps over the macros has not been checked yet. The next pass needs wide M8 and M9 straps under each bump row with feed points
-over the bump's width, and straps across the SRAM column. The flow's own report, with the M9 straps as the source,
+at 0.4 ohm a square on M9 come to about 7.5 ohm over a 30 um bump pitch. The M5 straps do run over the queue SRAMs (7 of each
+rail's 49 cross them), so why the west third of the spine drops so much further than the east half on VSS is not
+found yet. The next pass needs wide M8 and M9 straps under each bump row with feed points
+over the bump's width, and a look at the west spine. The flow's own report, with the M9 straps as the source,
 read 10.75%.
 
 The slew misses start at the scan enable, whose net reaches every clock gate and scan flop of the spine: the worst
