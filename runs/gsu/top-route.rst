@@ -239,8 +239,8 @@ The run ended at::
    SIGNOFF FAIL gsu (not signed off): 20 passed; failed: structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels, faults; not applicable: frozen, antenna, record
 
 DRC drew 119 of the die's 594 windows and found 14,150 markers in 19 rules that stock blocks keep clean, led by
-M4.S.2 (3,536), M5.S.2 (1,945), M4.AUX.3 (1,896) and M4.S.1 (1,488), all round the queue SRAMs and the west spine
-where the router gave up. Clocks failed on port skew (139.8 ps at SS against 50 ps, 1,466 of 4,424 port registers) and
+M4.S.2 (3,536), M5.S.2 (1,945), M4.AUX.3 (1,896) and M4.S.1 (1,488). Of the markers on the windows drawn, 65% lie
+west of x = 80 um, round the queue SRAMs, where the router gave up. Clocks failed on port skew (139.8 ps at SS against 50 ps, 1,466 of 4,424 port registers) and
 on a 162.9 ps clock slew at TT, both at the store buffer's lane clocks. Levels fails because the partition has not
 passed a whole run, and the fault that delays a partition return cannot be judged while flat timing fails without it.
 The run took 65 minutes at six cores, most of it in DRC.
