@@ -27,12 +27,13 @@ run 10 and stopped in the incremental route that follows it.
 
 The top (run r6, `runs/gsu/top-route.rst`) overflows at global route (88,873) in the west half of the spine, and its
 detailed routing was stopped after two rounds at 126,341 violations. It was streamed with the partition's GDS and
-taken through sign-off, which ends in FAIL, with 14,150 DRC markers on the windows drawn and 905 LVS shorts. After routing, the store buffer's clocks detour round the congestion, so
-setup misses by 264 ps at SS, insertion reaches 794 ps and the H-tree taps spread over 30 ps. The static drop reads
-15.7% on VDD and 22.0% on VSS at 404 mW, against a share of 2%. Scan shift passes through all 64 chains of the final
-netlists, and the four-state check of the netlists fails because `req_ready` stays unknown after reset. `make handoff` builds the views of both levels from these databases. One `make
-signoff` run from a clean checkout has not been made. The SRAM timing rests on the kit's typical-only view, so SRAM
-paths are estimates.
+taken through sign-off, which ends in FAIL, with 14,150 DRC markers on the windows drawn and 905 LVS shorts. After
+routing, the store buffer's clocks detour round the congestion, so setup misses by 264 ps at SS, insertion reaches 794
+ps and the H-tree taps spread over 30 ps. The static drop reads 15.7% on VDD and 22.0% on VSS at 404 mW, against a
+share of 2%. Scan shift passes through all 64 chains of the final netlists, and the four-state check of the netlists
+fails because `req_ready` stays unknown after reset. `make handoff` builds the views of both levels from these
+databases. One `make signoff` run from a clean checkout has not been made. The SRAM timing rests on the kit's
+typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
