@@ -4,6 +4,7 @@ passed=0
 failed=0
 listed=0
 failures=()
+last_status=0
 
 # A project check that fails while signoff/pending lists its key (a row key without a colon) is a listed miss.
 listed_miss() {
@@ -17,6 +18,7 @@ step() {
     local start=$SECONDS
     "$@"
     local status=$?
+    last_status=$status
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "=== $name: passed in $((SECONDS - start)) s"
@@ -49,7 +51,7 @@ signoff_only() {
 signoff_whole() {
     local config=$1 out=$2
     mkdir -p "$out.log.d"
-    signoff run "$config" --out "$out" -j 8 2>&1 | tee "$out.log.d/run.log"
+    signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-8}" 2>&1 | tee "$out.log.d/run.log"
     if tail -n 1 "$out.log.d/run.log" | grep -q '^SIGNOFF PASS'; then
         return 0
     elif tail -n 1 "$out.log.d/run.log" | grep -q '^SIGNOFF OPEN'; then

@@ -17,7 +17,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/gsu/base
 
-.PHONY: bank-views top-synth top-floorplan top-place top-place-checks top-cts top-route top-detail-route top-finish
+.PHONY: bank-views top-synth top-synth-again top-floorplan top-place top-place-checks top-cts top-route top-detail-route top-finish
 
 # partition views
 # Written from the most advanced database of the partition's current run (none older than its
@@ -32,23 +32,41 @@ BANK_VIEW_FILES = $(addprefix $(BANK_VIEWS)/,gsu_bank.lef gsu_bank_ss.lib gsu_ba
 
 bank-views: $(BANK_VIEW_FILES)
 
-$(BANK_VIEW_FILES) &: $(BANK_DATABASE) flow/gsu_bank/func.sdc flow/lib/write_views.tcl
-	@test -n "$(BANK_DATABASE)" || { echo "no placed gsu_bank database in $(BANK_RESULTS_DIR)"; exit 1; }
-	mkdir -p $(BANK_VIEWS)
+# one OpenROAD session a corner, from database $(1) into folder $(2)
+define WRITE_BANK_VIEWS
+	mkdir -p $(2)
 	for corner in SS TT FF; do \
 	  GSU_VIEWS=1 VIEW_CORNER=$$corner VIEW_ABSTRACT=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_OBSTRUCT="M1 M2 M3 M4 M5" \
-	  VIEW_DATABASE=$(BANK_DATABASE) VIEW_SDC=flow/gsu_bank/func.sdc VIEW_DIR=$(BANK_VIEWS) \
+	  VIEW_DATABASE=$(1) VIEW_SDC=flow/gsu_bank/func.sdc VIEW_DIR=$(2) \
 	  VIEW_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	  openroad -no_init -no_splash -threads 4 -exit flow/lib/write_views.tcl \
-	    > $(BANK_VIEWS)/write_views_$$corner.log 2>&1 \
-	  || { tail -n 20 $(BANK_VIEWS)/write_views_$$corner.log; exit 1; }; \
+	    > $(2)/write_views_$$corner.log 2>&1 \
+	  || { tail -n 20 $(2)/write_views_$$corner.log; exit 1; }; \
 	done
+endef
+
+$(BANK_VIEW_FILES) &: $(BANK_DATABASE) flow/gsu_bank/func.sdc flow/lib/write_views.tcl
+	@test -n "$(BANK_DATABASE)" || { echo "no placed gsu_bank database in $(BANK_RESULTS_DIR)"; exit 1; }
+	$(call WRITE_BANK_VIEWS,$(BANK_DATABASE),$(BANK_VIEWS))
+
+# The full run builds the top on views written from the partition's clock tree, so that the top
+# can start while the partition routes, and signs it off on views of the routed partition.
+.PHONY: bank-views-tree bank-views-final
+bank-views-tree:
+	$(call WRITE_BANK_VIEWS,$(BANK_RESULTS_DIR)/4_cts.odb,build/gsu_bank/views-tree)
+
+bank-views-final:
+	$(call WRITE_BANK_VIEWS,$(BANK_RESULTS_DIR)/6_final.odb,build/gsu_bank/views)
 
 # stages
 # Each stage starts from the saved database of the one before, and builds that first only if it
 # is missing. files.synth of the sign-off configuration is the synthesized netlist.
 top-synth: bank-views
 	$(TOP_FLOW) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+top-synth-again:
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
 $(TOP_RESULTS)/1_synth.odb:

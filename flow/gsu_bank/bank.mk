@@ -16,7 +16,7 @@ BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BANK_RESULTS = build/gsu_bank/results/asap7/gsu_bank/base
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-finish
-.PHONY: bank-floorplan-again bank-place-again bank-cts-again bank-route-again bank-finish-again
+.PHONY: bank-synth-again bank-floorplan-again bank-place-again bank-cts-again bank-route-again bank-finish-again
 
 # files.synth of the sign-off configuration is the synthesized netlist.
 bank-synth:
@@ -43,6 +43,10 @@ bank-finish: bank-route
 	$(BANK_FLOW) finish gds
 
 # Rerun a stage from the previous stage's saved database, whatever make thinks is up to date.
+bank-synth-again:
+	$(BANK_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/1_synth.v
+
 bank-floorplan-again: $(BANK_RESULTS)/1_synth.odb
 	$(BANK_FLOW) do-floorplan
 
