@@ -27,7 +27,9 @@ export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-export ADDITIONAL_LEFS = $(QUEUE_LEF) $(BANK_LEF)
+# The flow reads the partition's abstract with M5 obstructed along its pin edge only, and
+# global_route.tcl blocks the rest of M5 (flow/lib/write_views.tcl gives the reason).
+export ADDITIONAL_LEFS = $(QUEUE_LEF) $(BANK_VIEWS)/gsu_bank_flow.lef
 export ADDITIONAL_LIBS = $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_ss.lib
 export GDS_ALLOW_EMPTY = fake.*
 

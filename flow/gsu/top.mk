@@ -28,7 +28,7 @@ BANK_STAGES = $(addprefix $(BANK_RESULTS_DIR)/,6_final.odb 5_route.odb 4_cts.odb
 	3_6_place_repair_timing.odb 3_place.odb)
 BANK_DATABASE = $(firstword $(foreach database,$(BANK_STAGES), \
 	$(if $(shell [ $(database) -nt $(BANK_RESULTS_DIR)/2_floorplan.odb ] && echo current),$(database))))
-BANK_VIEW_FILES = $(addprefix $(BANK_VIEWS)/,gsu_bank.lef gsu_bank_ss.lib gsu_bank_tt.lib gsu_bank_ff.lib)
+BANK_VIEW_FILES = $(addprefix $(BANK_VIEWS)/,gsu_bank.lef gsu_bank_flow.lef gsu_bank_ss.lib gsu_bank_tt.lib gsu_bank_ff.lib)
 
 bank-views: $(BANK_VIEW_FILES)
 
@@ -37,7 +37,7 @@ define WRITE_BANK_VIEWS
 	mkdir -p $(2)
 	for corner in SS TT FF; do \
 	  GSU_VIEWS=1 VIEW_CORNER=$$corner VIEW_ABSTRACT=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_OBSTRUCT="M1 M2 M3 M4 M5" \
-	  VIEW_DATABASE=$(1) VIEW_SDC=flow/gsu_bank/func.sdc VIEW_DIR=$(2) \
+	  VIEW_FLOW_OBSTRUCT="M5 0.54" VIEW_DATABASE=$(1) VIEW_SDC=flow/gsu_bank/func.sdc VIEW_DIR=$(2) \
 	  VIEW_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	  openroad -no_init -no_splash -threads 4 -exit flow/lib/write_views.tcl \
 	    > $(2)/write_views_$$corner.log 2>&1 \

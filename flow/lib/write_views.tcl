@@ -64,4 +64,24 @@ if {$::env(VIEW_ABSTRACT)} {
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+  # The global router derates the layer above a block's top obstruction by 40% (M6 over the
+  # partitions in run r6), so the parent's own flow reads a copy whose top layer is obstructed only
+  # along the pin edge. The parent blocks the rest of that layer itself.
+  if {[info exists ::env(VIEW_FLOW_OBSTRUCT)]} {
+    lassign $::env(VIEW_FLOW_OBSTRUCT) top_layer strip
+    set channel [open $view_dir/$design.lef]
+    set text [read $channel]
+    close $channel
+    set obstruction [string first "  OBS" $text]
+    set pattern "(    LAYER $top_layer ;\n     RECT)\[^\n\]*\n"
+    set width [ord::dbu_to_microns [$die dx]]
+    set tail [regsub $pattern [string range $text $obstruction end] "\\1  0 0 $width $strip ;\n" changed]
+    if {$tail != 1} {
+      utl::error FLW 30 "no single $top_layer obstruction in the abstract"
+    }
+    set channel [open $view_dir/${design}_flow.lef w]
+    puts -nonewline $channel "[string range $text 0 [expr {$obstruction - 1}]]$changed"
+    close $channel
+  }
 }
