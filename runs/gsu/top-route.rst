@@ -296,3 +296,77 @@ SLVT share (13.7%) and hold buffer area (7.81%) on the final database, 57.1% of 
 the final database, and gathered GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into ``build/handoff``. The
 SDC of both levels sources the sign-off command's ``sdc.tcl`` for its clock arrival procedures, so an integrator needs
 that file or the budgets written out as plain delays.
+
+Global route capacity over the partitions
+-----------------------------------------
+
+Run r6's router report gave M6 far less room than its tracks: 864,858 original resources, against 1,557,750 for the
+same die with the partitions taken out (PDN wires removed in both, 0.57 um gcells). Over a partition the congestion
+report showed a horizontal capacity of 3 a gcell, where M6 alone has nearly 9 tracks. The partition's abstract
+obstructs only M1 to M5, and a die holding one partition and nothing else reproduced it::
+
+   partition abstract as written (M1 to M5)           M5 132,962    M6 226,860
+   M5 obstruction taken out of the abstract           M5 297,624    M6 381,372
+   same, with a routing blockage on M5 over it        M5 133,530    M6 381,372
+
+So the global router derates the layer above a block's top obstruction by about 40%, while a routing blockage on the
+same layer costs the layer above nothing. Detailed routing sees the real M6 tracks, but it follows guides that the
+global route spread over the partitions at a third of their capacity, and r6's bands of M6 and V6 violations 35 um
+inside the west partitions (``cmd_wdata`` above all) are where the global route put that overflow.
+
+The top's flow now reads a copy of the abstract (``gsu_bank_flow.lef``, written beside it by
+``flow/lib/write_views.tcl``) whose M5 obstruction covers only the 0.54 um strip along the pin edge, and
+``flow/gsu/global_route.tcl`` blocks M5 over the rest of each partition with blockages that stop exactly at the
+partition's 47 M5 supply straps, so that no top wire fits beside a strap where the M6 straps' vias land. The abstract
+for hand-off still obstructs M1 to M5. A global route of r6's tree database with this change and the flow's settings
+(trial ``grt-m5``, two threads, 6 min 10 s) ended at::
+
+   M2              379738        224327           59.07%             5 /  1 / 2384
+   M4              387583        260420           67.19%             7 /  1 / 5427
+   M6             1286922        608698           47.30%             6 /  1 / 5839
+   Total          4196919       2060921           49.11%            21 / 22 / 21786
+
+====================== ========== ==========
+Overflow               r6         grt-m5
+====================== ========== ==========
+M2                     9,793      2,384
+M4                     22,363     5,427
+M6                     49,383     5,839
+total                  88,873     21,786
+====================== ========== ==========
+
+The overflow left lies in the spine at its west edge (x below 20 um) and round the second pair of queue SRAMs and the
+fifth one (x from 52 to 83 um), where the SRAMs block M1 to M4 over 28 um of the spine's 48. The same derating falls
+on M5 above the queue SRAMs, whose abstracts end at M4. The detailed route of this setting has not been run in a
+trial. It comes first in the full run that follows.
+
+Static drop of run r6, traced
+-----------------------------
+
+The drop was traced on r6's final database with the flow's own grid analysis (``analyze_power_grid``), the kit's sheet
+and via resistances that sign-off uses (0.38 to 0.40 ohm a square from M6 to M9, 6.3 to 17.2 ohm a cut), the instance
+powers of r6's sign-off run, 83.36 mW for each partition and one 1.6 um feed point a bump. Each trial removed the
+grid and built it again with ``pdngen``. The first row reproduces sign-off's figures:
+
+============================================================= ========= ========= ==================
+Grid                                                          VDD       VSS       partition point
+============================================================= ========= ========= ==================
+as in r6                                                      15.49%    21.80%    89 to 110 mV
+partition halo of 0.27 um towards the spine                   15.49%    13.93%
+M8 and M9 straps 2.0 um wide, each rail every 6 um            10.59%    21.45%    74 mV
+both                                                          10.59%    10.91%    74 mV
+both, M6 straps every 5.4 um                                  5.15%     5.78%     36 mV
+both, M6 and M7 straps every 5.4 um                           4.19%     4.81%     29 mV
+both, M6 straps 0.544 um wide every 5.4 um                    4.81%     5.75%     34 mV
+============================================================= ========= ========= ==================
+
+Three causes came out of it. The partitions' grid halo (0.54 um) stops the spine's M5 straps at the first row's lower
+rail, which is VSS on both spine edges, so those two rails got no via to M5 anywhere west of the column channel and
+carried the current of the spine's edge rows up to 130 um along M1 and M2. That alone was the 22% on VSS (150 mV at
+``hold19056``, on the spine's lowest row at the west edge). M8 and M9 at 1.6 um and 0.4 ohm a square are the next
+limit, and the kit allows them 2.0 um at most, so the fix is more straps, not wider ones. Last, the analysis puts
+each partition's current on the middle of its M5 supply pins: in the trial with M6 every 5.4 um, 100 of u_bank1's
+119 mA went up through the V5 vias of one 20 um band at its middle. The partition's drop is then set by the M6 and
+M7 straps near that line, and with the best grid tried it is still 29 mV, against the 14 mV that the top's 2% share
+allows. The grid for the next pass takes the halo fix, the denser M8 and M9 straps and a denser M6 and M7 over the
+partitions, and the way the partitions' current reaches the grid needs more work.
