@@ -8,8 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # M5 straps feed the rails and the queue SRAMs' M4 pins. M6 and M7 cross the spine and the
 # partitions at a 10.8 um pitch, which leaves 93% of the M6 tracks to the buses over the
-# partitions. M8 and M9 carry the bumps: the rails alternate every 15 um on M9, so that each
-# rail's M9 straps lie 30 um apart under its columns of bumps.
+# partitions. At 0.4 ohm a square, M8 and M9 need more metal than the kit's widest strap (2 um),
+# so each rail has a 2 um strap every 6 um on both, VDD and VSS 3 um apart. A VDD strap on M9
+# then runs under each column of VDD bumps, and a VSS strap under each column of VSS bumps 15 um on.
 set bump_pitch 30.0
 set bump_offset 7.5
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -18,9 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 5.9 -pitch 15.0 -offset 3.75
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] \
-  -pitch $bump_pitch -offset $bump_offset
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.75
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $bump_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,8 +31,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # Each partition brings VDD and VSS as M5 straps, which the M6 straps above them reach. The halo
-# keeps the spine's M5 straps clear of the partition pins along the spine edges.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells gsu_bank -halo {0.54 0.54 0.54 0.54}
+# keeps the spine's M5 straps clear of the partition pins along the spine edges. Towards the
+# spine it is half a row, less than the rows' own halo, so that the straps still reach the lower
+# rail of the spine's first row, a VSS rail on both edges (22% of drop on VSS in run r6).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells gsu_bank -halo {0.54 0.27 0.54 0.27}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # queue SRAMs

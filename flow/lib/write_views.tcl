@@ -80,8 +80,45 @@ if {$::env(VIEW_ABSTRACT)} {
     if {$tail != 1} {
       utl::error FLW 30 "no single $top_layer obstruction in the abstract"
     }
+    set pins [string range $text 0 [expr {$obstruction - 1}]]
+
+    # The grid analysis puts a block's current on the middle of each supply pin shape: with one
+    # shape a strap, 100 of a partition's 119 mA went up through one 20 um band across its middle.
+    # The straps are written as abutting pieces, so that the current is spread along them as the
+    # partition's own rails draw it.
+    if {[info exists ::env(VIEW_FLOW_SUPPLY_PIECE)]} {
+      set piece $::env(VIEW_FLOW_SUPPLY_PIECE)
+      foreach supply {VDD VSS} {
+        set start [string first "  PIN $supply\n" $pins]
+        set end [string first "  END $supply\n" $pins $start]
+        if {$start < 0 || $end < 0} {
+          utl::error FLW 31 "no $supply pin in the abstract"
+        }
+        set pieces {}
+        foreach line [split [string range $pins $start [expr {$end - 1}]] "\n"] {
+          if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+            set low [expr {$vertical ? $y0 : $x0}]
+            set high [expr {$vertical ? $y1 : $x1}]
+            while {$low < $high - 1e-6} {
+              set next [expr {min($low + $piece, $high)}]
+              if {$vertical} {
+                lappend pieces [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 $low $x1 $next]
+              } else {
+                lappend pieces [format "%sRECT  %.3f %s %.3f %s ;" $indent $low $y0 $next $y1]
+              }
+              set low $next
+            }
+          } else {
+            lappend pieces $line
+          }
+        }
+        set pins [string replace $pins $start [expr {$end - 1}] "[join $pieces "\n"]"]
+      }
+    }
+
     set channel [open $view_dir/${design}_flow.lef w]
-    puts -nonewline $channel "[string range $text 0 [expr {$obstruction - 1}]]$changed"
+    puts -nonewline $channel "$pins$changed"
     close $channel
   }
 }

@@ -360,6 +360,17 @@ both, M6 and M7 straps every 5.4 um                           4.19%     4.81%   
 both, M6 straps 0.544 um wide every 5.4 um                    4.81%     5.75%     34 mV
 ============================================================= ========= ========= ==================
 
+With each partition's supply straps written as abutting 5.4 um pieces in the abstract that the top reads (the
+same metal, so the same layout), the analysis spreads the partition's current along its straps instead:
+
+============================================================= ========= ========= ==================
+Grid, supply straps in pieces                                 VDD       VSS       partition point
+============================================================= ========= ========= ==================
+halo fix, M8 and M9 every 6 um                                1.28%     2.01%
+same, M7 straps every 5.4 um                                  1.07%     1.87%
+same, M6 and M7 straps every 5.4 um                           0.85%     1.41%     5.5 mV
+============================================================= ========= ========= ==================
+
 Three causes came out of it. The partitions' grid halo (0.54 um) stops the spine's M5 straps at the first row's lower
 rail, which is VSS on both spine edges, so those two rails got no via to M5 anywhere west of the column channel and
 carried the current of the spine's edge rows up to 130 um along M1 and M2. That alone was the 22% on VSS (150 mV at
@@ -368,5 +379,10 @@ limit, and the kit allows them 2.0 um at most, so the fix is more straps, not wi
 each partition's current on the middle of its M5 supply pins: in the trial with M6 every 5.4 um, 100 of u_bank1's
 119 mA went up through the V5 vias of one 20 um band at its middle. The partition's drop is then set by the M6 and
 M7 straps near that line, and with the best grid tried it is still 29 mV, against the 14 mV that the top's 2% share
-allows. The grid for the next pass takes the halo fix, the denser M8 and M9 straps and a denser M6 and M7 over the
-partitions, and the way the partitions' current reaches the grid needs more work.
+allows. With the straps in pieces, the worst VSS point of the middle row is 13 mV at the west column buffer of the H-tree,
+in the pin channel between the second and third queue SRAMs. A global route of the full run's tree database (r7,
+below) with the grid built again cost 3,117 more overflowed edges with M7 straps every 5.4 um (16,858 against
+13,741, most of it on M7, M5 and M3), while M8 and M9 carry no signal. The grid now takes the halo fix, the denser
+M8 and M9 straps and the supply straps in pieces (``VIEW_FLOW_SUPPLY_PIECE``), and keeps M6 and M7 at 10.8 um, which
+read 1.28% on VDD and 2.01% on VSS on r6. The rest of the VSS figure is one spot, the west column buffer of the
+H-tree standing in an SRAM pin channel (14 mV), and every other 20 um tile of the spine stays within 8 mV.
