@@ -8,9 +8,11 @@ source scripts/steps.sh
 source scripts/stages.sh
 
 # Fixed thread counts, so that a rerun repeats. The partition routes beside the top, and the two
-# together take 14 threads.
-export BANK_CORES=${BANK_CORES:-6}
-export TOP_CORES=${TOP_CORES:-8}
+# together take 14 threads. The partition's detailed route is the longer one: in the full run at
+# b5afd2f it had not ended after two hours at six threads, and the top's two rounds took 1 h 32
+# min at eight.
+export BANK_CORES=${BANK_CORES:-8}
+export TOP_CORES=${TOP_CORES:-6}
 export SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
 
 run_dir=build/run
@@ -31,6 +33,14 @@ stage() {
     [ "$last_status" -eq 0 ]
 }
 
+bank_stage() {
+    STAGE_CORES=$BANK_CORES stage "$@"
+}
+
+top_stage() {
+    STAGE_CORES=$TOP_CORES stage "$@"
+}
+
 # sign-off keeps its verdict in the stamp, so a current FAIL is not run again
 signoff_stage() {
     local name=$1
@@ -43,24 +53,24 @@ branch_counts() {
 }
 
 # partition to its clock tree, and views of the tree for the top
-stage bank-synth "" $bank_results/1_synth.odb designs/gsu_bank.json $bank_rtl \
+bank_stage bank-synth "" $bank_results/1_synth.odb designs/gsu_bank.json $bank_rtl \
     flow/gsu_bank/config.mk flow/gsu_bank/bank.mk flow/gsu_bank/func.sdc -- make bank-synth-again &&
-stage bank-floorplan bank-synth $bank_results/2_floorplan.odb \
+bank_stage bank-floorplan bank-synth $bank_results/2_floorplan.odb \
     flow/gsu_bank/floorplan.tcl flow/gsu_bank/pdn.tcl flow/lib/scan_swap.tcl -- make bank-floorplan-again &&
-stage bank-place bank-floorplan $bank_results/3_place.odb flow/lib/scan_stitch.tcl -- make bank-place-again &&
-stage bank-cts bank-place $bank_results/4_cts.odb \
+bank_stage bank-place bank-floorplan $bank_results/3_place.odb flow/lib/scan_stitch.tcl -- make bank-place-again &&
+bank_stage bank-cts bank-place $bank_results/4_cts.odb \
     flow/gsu_bank/clock.tcl flow/lib/macro_clocks.tcl flow/lib/post_cts.tcl -- make bank-cts-again &&
-stage bank-views-tree bank-cts build/gsu_bank/views-tree/gsu_bank.lef flow/lib/write_views.tcl flow/gsu/top.mk -- \
+bank_stage bank-views-tree bank-cts build/gsu_bank/views-tree/gsu_bank.lef flow/lib/write_views.tcl flow/gsu/top.mk -- \
     make bank-views-tree
 tree_status=$?
 
 # partition routing, views and sign-off
 partition() {
-    stage bank-route bank-cts $bank_results/5_route.odb flow/gsu_bank/global_route.tcl flow/lib/global_route.tcl -- \
+    bank_stage bank-route bank-cts $bank_results/5_route.odb flow/gsu_bank/global_route.tcl flow/lib/global_route.tcl -- \
         make bank-route-again || return
-    stage bank-finish bank-route $bank_results/6_final.gds flow/gsu_bank/config.mk -- make bank-finish-again || return
+    bank_stage bank-finish bank-route $bank_results/6_final.gds flow/gsu_bank/config.mk -- make bank-finish-again || return
     touch "$run_dir/bank-finish.done"
-    stage bank-views bank-finish build/gsu_bank/views/gsu_bank.lef flow/lib/write_views.tcl flow/gsu/top.mk -- \
+    bank_stage bank-views bank-finish build/gsu_bank/views/gsu_bank.lef flow/lib/write_views.tcl flow/gsu/top.mk -- \
         make bank-views-final || return
     touch "$run_dir/bank-views.done"
     signoff_stage signoff-gsu_bank "bank-finish" build/signoff/gsu_bank $checked -- \
@@ -69,21 +79,21 @@ partition() {
 
 # top on the tree views; its GDS takes in the routed partition's
 top() {
-    stage top-synth bank-views-tree $top_results/1_synth.odb designs/gsu.json $top_rtl \
+    top_stage top-synth bank-views-tree $top_results/1_synth.odb designs/gsu.json $top_rtl \
         flow/gsu/config.mk flow/gsu/top.mk flow/gsu/func.sdc flow/gsu/shift.sdc -- make top-synth-again $tree_views || return
-    stage top-floorplan top-synth $top_results/2_floorplan.odb \
+    top_stage top-floorplan top-synth $top_results/2_floorplan.odb \
         flow/gsu/floorplan.tcl flow/gsu/pdn.tcl flow/gsu/blockages.tcl flow/lib/scan_swap.tcl -- make top-floorplan $tree_views || return
-    stage top-place top-floorplan $top_results/3_place.odb \
+    top_stage top-place top-floorplan $top_results/3_place.odb \
         flow/gsu/scan_stitch.tcl flow/lib/connect_supplies.tcl flow/lib/place_checks.tcl -- make top-place $tree_views || return
-    stage top-cts top-place $top_results/4_cts.odb flow/gsu/clock.tcl flow/gsu/htree.tcl \
+    top_stage top-cts top-place $top_results/4_cts.odb flow/gsu/clock.tcl flow/gsu/htree.tcl \
         flow/lib/macro_clocks.tcl flow/lib/clone_clock_gates.tcl flow/lib/post_cts.tcl -- make top-cts $tree_views || return
-    stage top-route top-cts $top_results/5_route.odb flow/gsu/global_route.tcl flow/lib/global_route.tcl -- \
+    top_stage top-route top-cts $top_results/5_route.odb flow/gsu/global_route.tcl flow/lib/global_route.tcl -- \
         make top-route $tree_views || return
     while [ ! -e "$run_dir/bank-finish.done" ]; do
         [ -e "$run_dir/partition.counts" ] && { echo "top-finish: the partition has no GDS"; return 1; }
         sleep 60
     done
-    stage top-finish "top-route bank-finish" $top_results/6_final.gds flow/gsu/final_report.tcl -- \
+    top_stage top-finish "top-route bank-finish" $top_results/6_final.gds flow/gsu/final_report.tcl -- \
         make top-finish $tree_views || return
     while [ ! -e "$run_dir/bank-views.done" ]; do
         [ -e "$run_dir/partition.counts" ] && { echo "signoff-gsu: the partition has no final views"; return 1; }

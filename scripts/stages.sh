@@ -1,7 +1,7 @@
 # Content keys of the flow stages; sourced by the full run, not run
 #
-# A stage reruns only when the content of its input files, the tools or the stage before it has
-# changed, never because of file dates, so a fresh checkout goes on from a build folder whose
+# A stage reruns only when the content of its input files, the tools, its level's thread count or
+# the stage before it has changed, never because of file dates, so a fresh checkout goes on from a build folder whose
 # results are still current. The stamp holds the key and a token of the run that wrote it, and a
 # later stage hashes the whole stamp, so everything after a rerun stage runs again too.
 
@@ -15,7 +15,7 @@ stage_key() {
     shift
     {
         echo "$tools_version"
-        echo "cores ${BANK_CORES:-} ${TOP_CORES:-}"
+        echo "cores ${STAGE_CORES:-}"
         for previous in $after; do
             cat "$stamps/$previous.stamp" || return 1
         done
