@@ -386,3 +386,52 @@ below) with the grid built again cost 3,117 more overflowed edges with M7 straps
 M8 and M9 straps and the supply straps in pieces (``VIEW_FLOW_SUPPLY_PIECE``), and keeps M6 and M7 at 10.8 um, which
 read 1.28% on VDD and 2.01% on VSS on r6. The rest of the VSS figure is one spot, the west column buffer of the
 H-tree standing in an SRAM pin channel (14 mV), and every other 20 um tile of the spine stays within 8 mV.
+
+Run r7: the full run at b5afd2f, to detailed route
+--------------------------------------------------
+
+``make signoff`` started from a clean checkout with an empty build folder at c8306c4, and went on at aa7db65 and
+b5afd2f from the stamps of the stages that had not changed (the partition through its tree, and its tree views). The
+top was built on those tree views, with the flow abstract and the M5 blockages of aa7db65. The tree step ended at::
+
+   [INFO RSZ-0032] Inserted 5871 hold buffers.
+   tns max -3.28
+   wns max -3.28
+
+against -20.26 ps and 6,427 hold buffers in r6. The global route took 11 min 41 s and ended at::
+
+   M2              379602        221696           58.40%             6 /  2 / 1455
+   M4              387583        254196           65.58%             6 /  1 / 3519
+   M6             1285446        606958           47.22%             5 /  1 / 4755
+   Total          4195307       2041952           48.67%            20 / 19 / 13953
+
+Detailed routing, two rounds at eight threads, took 1 h 32 min (peak 24.8 GB)::
+
+   [INFO DRT-0199]   Number of violations = 69401.
+   [INFO DRT-0199]   Number of violations = 42997.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2695    219   2266     79   2494     89   1063     55   2750    156   1205
+   eolKeepOut           0   3523      0   2894      0   6053      0   2577      0   1897      0    693
+
+=================================== ============ ============
+Figure                              r6           r7
+=================================== ============ ============
+SS worst slack after the tree       -20.26 ps    -3.28 ps
+hold buffers                        6,427        5,871
+global route overflow               88,873       13,953
+violations after round 0            191,883      69,401
+violations after round 1            126,341      42,997
+detailed route time                 2 h 16 min   1 h 32 min
+=================================== ============ ============
+
+The bands of violations inside the west partitions are gone. Of the 32,887 markers that the router's report lists
+(it keeps at most 10,000 of a kind), 11,322 lie in one 20 um square at the west edge between y = 80 and 100 um, where
+the spine meets the south-west partition, and 3,401 in the square above the spine's middle there. The global route's
+overflow in that corner is mostly vertical, and the nets named most often are ``st_data`` (3,476), ``req_index``,
+``cmd_wdata`` and the two west responses. The store data pins span 131 um of the west edge on M6, so about a third
+of them lie over each west partition, and their wires climb on M7 into the spine within the first 20 um, where the
+request pins, the port buffers, the first queue SRAM and the lowest lanes of the west partitions' pins already are.
+
+The partition's detailed route of the same run had not ended when this record was written, so r7 has no fill, final
+report, GDS, sign-off run, flat timing or final-netlist checks. Its stages through detailed route keep their stamps,
+but the grid and abstract changes of 966a8a8 start the top again from synthesis in the next full run.

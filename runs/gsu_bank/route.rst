@@ -115,3 +115,46 @@ stopped. The 564 buffers went in where the SRAM write data pins and their channe
 of the partition. Repair at global route is off again, the margins stay for the repair after placement and after the
 tree, and the partition's figures are still run 9's. The next pass repairs the routed database instead, following the
 ECO recipe in which the wires of each touched net are destroyed and the detailed router is given only those nets.
+
+Run 11: the full run at b5afd2f
+-------------------------------
+
+Run 11 is the partition of ``make signoff``, from an empty build folder at c8306c4, with the slew, capacitance and
+setup margins of run 10 for the repair after placement and after the tree, and six threads. The tree step ended at
+0.00 ps of setup slack with 2,997 hold buffers (5,015 um2 of cells and macros at placement). The first global route,
+at aa7db65, ended over by 252 gcell edges after 30 rounds, against none in run 9::
+
+   M2              213754        122577           57.34%             2 /  0 / 48
+   M4              212728        112907           53.08%             2 /  0 / 161
+   Total           903646        483843           53.54%             5 /  3 / 252
+
+and the stage then stopped::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Estimate parasitics...
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The antenna repair had found nothing to repair, but its own incremental route still dropped every route, as it did at
+the top in r6. The kit has no antenna rules and no diode cell, so the partition's route hook now switches antenna
+repair off (b5afd2f), and the stage ran again from the same tree database. The overflow lies in the middle of the
+partition, from the pin edge up to the SRAMs at x = 50 to 90 um, and the nets that the congestion report names most
+often are the SRAM read data, ``cmd_wdata`` and ``rsp_data``. The control pins (``cmd_line``, ``cmd_offset``,
+``cmd_lanes``, ``cmd_valid``, ``rst_n``) sit at the middle of the pin edge beside the clock, and their registers fan
+out to all eight SRAMs and across the whole write select.
+
+Detailed routing converged more slowly than in run 9, round by round at six threads:
+
+======= ============ ============ ============
+Round   run 9        run 11       run 11 time
+======= ============ ============ ============
+0       27,242       35,549       15 min
+1       13,644       21,287       20 min
+2       13,532       21,059       22 min
+3       3,323        9,755        34 min
+4       1,552        6,879        19 min
+5       841          5,794        14 min
+======= ============ ============ ============
+
+Most of the violations of round 2 lie between the pin edge and the SRAMs (y below 40 um), and the densest squares
+are at x = 70 to 90 um next to the pin edge, under the control pins.

@@ -32,8 +32,19 @@ routing, the store buffer's clocks detour round the congestion, so setup misses 
 ps and the H-tree taps spread over 30 ps. The static drop reads 15.7% on VDD and 22.0% on VSS at 404 mW, against a
 share of 2%. Scan shift passes through all 64 chains of the final netlists, and the four-state check of the netlists
 fails because `req_ready` stays unknown after reset. `make handoff` builds the views of both levels from these
-databases. One `make signoff` run from a clean checkout has not been made. The SRAM timing rests on the kit's
-typical-only view, so SRAM paths are estimates.
+databases. The SRAM timing rests on the kit's typical-only view, so SRAM paths are estimates.
+
+Two faults of the flow explained most of the top's congestion and drop. The global router counts only a third of the
+M6 tracks over a block whose abstract obstructs M5, so the top's flow reads a copy of the partition abstract with M5
+obstructed along the pin edge only and blocks the rest of M5 itself. The grid's partition halo cut the spine's M5
+straps off the VSS rail of its edge rows. With those fixed and denser M8 and M9 straps, a global route of r6's tree
+overflows by 21,786 and the drop traced on r6's layout reads 1.28% on VDD and 2.01% on VSS.
+
+One `make signoff` run from a clean checkout is under way (runs r7 and 11, started at c8306c4 and carried on at
+b5afd2f from its stamps). Its top has reached detailed routing with 13,953 overflowed edges at global route and
+42,997 violations after two rounds, with -3.28 ps of setup after the tree. Its partition was still in detailed
+routing (5,794 violations after six rounds) when this was written, so neither level of that run has reached GDS or
+sign-off, and the figures in the table are those of runs 9 and r6.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -52,8 +63,8 @@ typical-only view, so SRAM paths are estimates.
 | Hold buffer area | under 10% of cell area a level | partition 7.27% (3,043 buffers), top 7.81% (6,428) | `scripts/check_targets.sh` on runs 9 and r6 |
 | Static IR drop | 3% (1% partition, 2% top) | partition 0.48%; top 15.7% (VDD) and 22.0% (VSS) at 404 mW | sign-off runs 9 and r6 |
 | H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 30.0 ps apart at SS (25.0 at FF), insertion 793.8 ps at SS (463.5 at FF), skew 284.0 ps at SS | `make flat-timing` on run r6 |
-| Detailed routing | no violation | partition 116 after ten rounds, top 126,341 after two rounds | run records |
-| Global route overflow | 0 | partition 0, top 88,873 | run records |
+| Detailed routing | no violation | partition 116 after ten rounds (run 9); top 126,341 after two rounds (r6), 42,997 after two rounds (r7) | run records |
+| Global route overflow | 0 | partition 0 (run 9), 252 (run 11); top 88,873 (r6), 13,953 (r7) | run records |
 | Sign-off | SIGNOFF PASS at every level | partition FAIL (run 9), top FAIL (run r6), misses in `signoff/pending` | sign-off runs |
 
 `LINE_ELEMS` is 8: with 4 the partition has 15,563 cells at synthesis against 19,639, further from the planned 26,000.
