@@ -97,7 +97,7 @@ case, and its state on the design as it stands.
      - high
      - Each rail's bumps every 30 um with one feed point per bump, and the strap widths and the M6 and M7 share for
        power written in the plan.
-     - Static IR drop of the top with the bump sources. Fails: 15.7% (VDD) and 22.0% (VSS) at 404 mW in sign-off run r6, so the fix is not yet enough (``runs/gsu/top-route.rst``).
+     - Static IR drop of the top with the bump sources. Fails: 15.7% (VDD) and 22.0% (VSS) at 404 mW in sign-off run r6. Traced on r6's layout, the grid of 966a8a8 (M8 and M9 straps of 2 um every 6 um, the partition halo fixed, the partitions' supply straps in pieces) reads 1.28% and 2.01%, not yet judged by sign-off (``runs/gsu/top-route.rst``).
    * - 15
      - The spine tap arrived one buffer stage early, about 50 ps against the 15 ps limit.
      - high
