@@ -240,7 +240,10 @@ overflows on M4 and M6 (the store broadcast eastward and the returns toward the 
 partitions, where M6 is the only horizontal layer), which is the next floorplan problem.
 
 The partition abstracts obstruct M1 to M5, so the top routes over them on M6 and M7, and the grid takes M8 and M9 up
-to the bump array, with each rail's bumps every 30 um and one feed point per bump.
+to the bump array, with each rail's bumps every 30 um and one feed point per bump. The global router derates the
+layer above a block's top obstruction by about 40%, so the top's own flow reads a copy of the abstract whose M5
+obstruction covers only the 0.54 um strip along the pin edge, and blocks M5 over the rest of each partition with
+routing blockages that stop at the partition's supply straps. Hand-off keeps the abstract that obstructs M1 to M5.
 
 Clock tree and power budgets
 ----------------------------
@@ -276,6 +279,24 @@ The static drop limit of 3% of the supply is shared out because the drops of the
 partition, below its M5 supply pins, and 2% from the bumps to the partition pins and the spine cells. Each SRAM is taken
 at 4 mW, which alone is about 2.8 W/mm2 over the die. With each rail's bumps 50 um apart the top's drop scales to about
 2.8%, over its 2% share, so the top uses a 30 um pitch with one feed point per bump on the M9 straps under it. The top's check counts each partition at its own measured power, its 32 SRAMs included, drawn at its M5 pins.
+
+The partitions drew 83.4 mW each in the first full pass, so the die runs at about 7 W/mm2, and M7 to M9 have about
+0.4 ohm a square. The grid therefore has these straps, VDD and VSS alternating:
+
+====== ============ ===================== ==============================================
+Layer  Width (um)   Pitch a rail (um)     Role
+====== ============ ===================== ==============================================
+M5     0.12         5.4                   rails of the spine, queue SRAM pins
+M6     0.288        10.8                  onto the partitions' M5 supply pins
+M7     0.544        10.8                  vertical, 12% of the tracks
+M8     2.0          6.0                   horizontal, the kit's widest strap
+M9     2.0          6.0                   under the bump columns, one feed point a bump
+====== ============ ===================== ==============================================
+
+M6 keeps 93% of its tracks for the buses over the partitions. The partitions' halo towards the spine is half a row,
+so that the M5 straps reach the VSS rail of the spine's edge rows. The grid analysis puts a block's current at the
+middle of each supply pin shape, so the flow's abstract gives each partition strap as 5.4 um pieces, which spreads the
+partition's current along the strap as its rails draw it.
 
 RTL freeze
 ----------
