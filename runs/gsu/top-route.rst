@@ -435,3 +435,28 @@ request pins, the port buffers, the first queue SRAM and the lowest lanes of the
 The partition's detailed route of the same run had not ended when this record was written, so r7 has no fill, final
 report, GDS, sign-off run, flat timing or final-netlist checks. Its stages through detailed route keep their stamps,
 but the grid and abstract changes of 966a8a8 start the top again from synthesis in the next full run.
+
+Trials on the west edge
+-----------------------
+
+Two floorplan trials from the same synthesized top (flow abstract, the grid with M7 straps every 5.4 um or the grid
+of 966a8a8, six threads, the release's partition tree views) were taken towards global route to relieve the west
+corner:
+
+- ``sram-east``: the queue SRAMs 17.3 um further east, so that the first one no longer stands 11 um from the west
+  pins.
+- ``st-pitch``: the store data pins at one M6 track a bit (0.064 um) instead of two, a 66 um band that lies mostly
+  in the spine's height, so that fewer of their wires climb in from over the partitions.
+
+Both stopped in the clock tree step, when legalization could not place the hold buffers and store buffer flops near
+the west edge::
+
+   [INFO RSZ-0032] Inserted 6565 hold buffers.
+   [INFO DPL-0035]  u_store_buf.g_entry\[1\].g_lane\[6\].word_q\[6\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+(305 cells unplaced in ``st-pitch``). The rows next to the west pins are full: hold repair puts its buffers on the
+store data and request inputs there, because the input budgets start at 0 ns from the mean register clock and the
+store buffer's gated lane clocks arrive later than that mean. The hold buffers at the west edge are therefore part
+of the corner's congestion, and the next change is on the clock side (the store buffer's lane clocks nearer the mean
+arrival) rather than in the pins or the macros.
