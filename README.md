@@ -104,14 +104,14 @@ mutants and coverage at the top, the partition flow through global placement wit
 synthesis, and `signoff run --early` on the placed partition and the synthesized top. It ends with a line
 `N passed, N failed`.
 
-`make signoff` is the full run: both levels from this checkout to GDS, `signoff run` on each level, the project's
-own checks and the hand-off views. It takes several hours and ends with `N passed, N failed`, where a step whose misses
+`make signoff` is the full run: both levels from this checkout to GDS, `signoff run` on each level, the project's own
+checks and the hand-off views. It takes several hours and ends with `N passed, N failed`, where a step whose misses
 are all in `signoff/pending` counts as listed, not passed. The top is built on timing views written from the
 partition's clock tree while the partition routes (8 threads beside the top's 6), and it is signed off on the views of
 the routed partition. Each flow stage and each sign-off run keeps a stamp in `build/stamps` with a hash of its input
-files, the tools, its level's thread count and the stage before it. A stage whose stamp is current is not run again, so a run that was stopped
-goes on from the last finished stage, from any checkout of the same files, and a changed file reruns its stage and all
-that follow. The project's own checks always run, and are also targets of their own:
+files, the tools, its level's thread count and the stage before it. A stage whose stamp is current is not run again,
+so a run that was stopped goes on from the last finished stage, from any checkout of the same files, and a changed
+file reruns its stage and all that follow. The project's own checks always run, and are also targets of their own:
 
 | Target | Check |
 |---|---|
