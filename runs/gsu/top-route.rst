@@ -460,3 +460,9 @@ store data and request inputs there, because the input budgets start at 0 ns fro
 store buffer's gated lane clocks arrive later than that mean. The hold buffers at the west edge are therefore part
 of the corner's congestion, and the next change is on the clock side (the store buffer's lane clocks nearer the mean
 arrival) rather than in the pins or the macros.
+
+On r7's tree database (placement parasitics, clock wires on M5, SS) the scan flops are clocked 541 ps after ``clk``
+on average, the three store buffer entries at 568 to 571 ps, the request input registers at 551 ps, and the result
+register early at 459 ps. So the store data and request inputs, whose budgets start at 0 ns from the mean, start
+with 10 to 30 ps of hold debt for each of about 3,400 flops, and that is where the west edge's hold buffers come from.
+Bringing those clocks to the mean, or a little before it, is the next step for the corner.
