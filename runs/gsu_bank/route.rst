@@ -154,7 +154,21 @@ Round   run 9        run 11       run 11 time
 3       3,323        9,755        34 min
 4       1,552        6,879        19 min
 5       841          5,794        14 min
+6       480          4,801        11 min
+7       366          4,287        10 min
+8       282          3,839        12 min
+9       188          3,537        16 min
+10      120          2,723        22 min
 ======= ============ ============ ============
 
-Most of the violations of round 2 lie between the pin edge and the SRAMs (y below 40 um), and the densest squares
-are at x = 70 to 90 um next to the pin edge, under the control pins.
+Most of the violations lie between the pin edge and the SRAMs (y below 40 um). After round 7 all but 12 of the 4,287
+were at x = 50 to 100 um, a third of them in the two 10 um squares next to the pin edge at x = 70 to 90 um, under the
+control pins, and the nets named most often were the SRAM read data, ``cmd_wdata`` and ``rsp_data``. Every bit slice
+of the write select and the read scatter needs that bit of all eight SRAMs, so the SRAMs' read and write data cross
+the partition's middle on M2 and M4.
+
+The margins changed little before routing: after the tree the partition had 5,097 um2 and 2,997 hold buffers, against
+5,095 um2 and 3,043 in run 9. Run 11 also routes its clock nets without the tree's non-default rule and at six
+threads, and its global route ended over by 252 where run 9's ended clean, so which of these slows the router is not
+known. Run 11 had reached round 10 (2,723 violations, 3 h 17 min) when this record was written, and its end
+iteration is 30.
