@@ -24,12 +24,12 @@ gsu       r6         GDS, sign-off    -263.8    -49,870   -122.8      88,873    
 gsu_bank  10         global route     stopped in the incremental route after repair (2 h 10 min)
 gsu       grt-m5     global route     n/a       n/a       n/a         21,786        not run   r6's tree database
 gsu       r7         detailed route   -3.28     -3.28     met (tree)  13,953        42,997    see record
-gsu_bank  11         detailed route   0.00      0         met (tree)  252           5,794     5,015 (cells and SRAMs)
+gsu_bank  11         detailed route   0.00      0         met (tree)  252           2,723     5,097 (cells and SRAMs)
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are
 the full run of ``make signoff`` at b5afd2f: their slack is the flow's after the tree, the DRC column holds the
-router's count after its last finished round (round 1 for r7, round 5 for run 11, whose routing was still going when
+router's count after its last finished round (round 1 for r7, round 10 for run 11, whose routing was still going when
 the table was written), and neither has reached GDS or sign-off yet. Trial grt-m5 is a global route of r6's tree
 database with the flow abstract and M5 blockages of aa7db65. Records:
 ``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 to 11), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r7, with the trials on r6), ``mutants.rst`` (the first

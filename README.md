@@ -43,7 +43,7 @@ overflows by 21,786 and the drop traced on r6's layout reads 1.28% on VDD and 2.
 One `make signoff` run from a clean checkout is under way (runs r7 and 11, started at c8306c4 and carried on at
 b5afd2f from its stamps). Its top has reached detailed routing with 13,953 overflowed edges at global route and
 42,997 violations after two rounds, with -3.28 ps of setup after the tree. Its partition was still in detailed
-routing (5,794 violations after six rounds) when this was written, so neither level of that run has reached GDS or
+routing (2,723 violations after eleven rounds) when this was written, so neither level of that run has reached GDS or
 sign-off, and the figures in the table are those of runs 9 and r6.
 
 | Target | Specification | Measured | Source |
