@@ -69,6 +69,18 @@ sign-off, and the figures in the table are those of runs 9 and r6.
 
 `LINE_ELEMS` is 8: with 4 the partition has 15,563 cells at synthesis against 19,639, further from the planned 26,000.
 
+## Known weaknesses
+
+- The two reset handshakes between `clk` and `hclk` keep their 16 loop flops without reset. The RTL settles them in
+  simulation through the optimism of `if` on an unknown, the gates do not, so the four-state check of the netlists
+  fails (`signoff/pending`, key `xcheck_netlist`). Any binary power-up state settles.
+- Two of the partition's surviving mutants change only power (a clock gate's test enable inverted), which no bench
+  result can see (`runs/mutants.rst`).
+- The hand-off SDC of both levels sources the sign-off command's `sdc.tcl` for its clock arrival procedures.
+- The top's own flow reads a copy of the partition abstract with M5 obstructed only along the pin edge and blocks the
+  rest of M5 itself, and its supply straps are written in 5.4 um pieces. The abstract for hand-off obstructs M1 to M5
+  and gives each strap whole.
+
 ## RTL freeze
 
 The RTL is frozen from commit 31ae882. At freeze the partition is 126.144 x 81.0 um and the top 265.68 x 214.38 um,
