@@ -40,11 +40,11 @@ obstructed along the pin edge only and blocks the rest of M5 itself. The grid's 
 straps off the VSS rail of its edge rows. With those fixed and denser M8 and M9 straps, a global route of r6's tree
 overflows by 21,786 and the drop traced on r6's layout reads 1.28% on VDD and 2.01% on VSS.
 
-One `make signoff` run from a clean checkout is under way (runs r7 and 11, started at c8306c4 and carried on at
-b5afd2f from its stamps). Its top has reached detailed routing with 13,953 overflowed edges at global route and
-42,997 violations after two rounds, with -3.28 ps of setup after the tree. Its partition was still in detailed
-routing (2,723 violations after eleven rounds) when this was written, so neither level of that run has reached GDS or
-sign-off, and the figures in the table are those of runs 9 and r6.
+One `make signoff` run from a clean checkout was started at c8306c4 and carried on at b5afd2f from its stamps (runs r7
+and 11). Its top reached detailed routing with 13,953 overflowed edges at global route and 42,997 violations after
+two rounds, with -3.28 ps of setup after the tree. Its partition was stopped in detailed routing (2,723 violations
+after eleven rounds), so neither level of that run has reached GDS or sign-off, and the figures in the table are those
+of runs 9 and r6.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
