@@ -465,4 +465,6 @@ On r7's tree database (placement parasitics, clock wires on M5, SS) the scan flo
 on average, the three store buffer entries at 568 to 571 ps, the request input registers at 551 ps, and the result
 register early at 459 ps. So the store data and request inputs, whose budgets start at 0 ns from the mean, start
 with 10 to 30 ps of hold debt for each of about 3,400 flops, and that is where the west edge's hold buffers come from.
-Bringing those clocks to the mean, or a little before it, is the next step for the corner.
+Sign-off's clock check also holds the registers on port paths within 30 ps of that mean, which the result register
+(82 ps early) misses and the store buffer (27 to 30 ps late) only just meets. Bringing the port registers of both
+edges to the mean is therefore the next step for the tree, and for the west corner's hold buffers with it.
