@@ -8,11 +8,10 @@ source scripts/steps.sh
 source scripts/stages.sh
 
 # Fixed thread counts, so that a rerun repeats. The partition routes beside the top, and the two
-# together take 14 threads. The partition's detailed route is the longer one: in the full run at
-# b5afd2f it had not ended after two hours at six threads, and the top's two rounds took 1 h 32
-# min at eight.
+# together take 15 threads, this machine's count. The partition's detailed route is bounded at
+# nine rounds (flow/gsu_bank/config.mk), the top's at two, so that both end at about the same time.
 export BANK_CORES=${BANK_CORES:-8}
-export TOP_CORES=${TOP_CORES:-6}
+export TOP_CORES=${TOP_CORES:-7}
 export SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
 
 run_dir=build/run

@@ -80,6 +80,8 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 60
 
-# Run 9 stopped after ten rounds of detailed routing with 116 violations left, falling by about a
-# third a round, so the router gets thirty. A violation report follows every round.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1
+# Run 9 stopped after ten rounds of detailed routing with 116 violations left. Run 11, over by 252
+# gcell edges at global route, still had 2,723 after eleven rounds (3 h 17 min at six threads), so
+# the full run bounds the router at nine rounds (0 to 8), which ends about when the top's route
+# does. Violations left are listed, not hidden. A violation report follows every round.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
