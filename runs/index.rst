@@ -25,6 +25,8 @@ gsu_bank  10         global route     stopped in the incremental route after rep
 gsu       grt-m5     global route     n/a       n/a       n/a         21,786        not run   r6's tree database
 gsu       r7         detailed route   -3.28     -3.28     met (tree)  13,953        42,997    see record
 gsu_bank  11         detailed route   0.00      0         met (tree)  252           2,723     5,097 (cells and SRAMs)
+gsu_bank  12         GDS, sign-off    -86.6     -5,948    -9.2 (FF)   252           3,839     see record
+gsu       r8         GDS, sign-off    see record                         19,343        58,351    see record
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are

@@ -468,3 +468,28 @@ with 10 to 30 ps of hold debt for each of about 3,400 flops, and that is where t
 Sign-off's clock check also holds the registers on port paths within 30 ps of that mean, which the result register
 (82 ps early) misses and the store buffer (27 to 30 ps late) only just meets. Bringing the port registers of both
 edges to the mean is therefore the next step for the tree, and for the west corner's hold buffers with it.
+
+r8: the full run at 0fb46c4
+---------------------------
+
+r8 is the top of ``make signoff`` from an empty build folder at 0fb46c4, at seven threads, on the partition's tree
+views, with run 12's GDS merged in and run 12's routed views for sign-off. The tree step inserted 6,046 hold buffers
+and ended at 0.00 ps of setup slack. Global route ended over by 19,343 gcell edges (M6 6,379, M4 4,927, M3 2,345,
+M2 2,197, M7 1,952, M5 1,543), against 13,953 in r7. Detailed routing was bounded at two rounds and left::
+
+   [INFO DRT-0199]   Number of violations = 85494.
+   [INFO DRT-0199]   Number of violations = 58351.
+
+The route stage took 8,977 s and the final stage (fill, report, GDS merge) 657 s. ``signoff run signoff/gsu.toml``
+did not end: after 1,211 s, with power done, its own process was stopped by the kernel for lack of memory::
+
+   Out of memory: Killed process 17154 (python3) total-vm:50606340kB, anon-rss:45217652kB
+
+The machine has 47 GB. Whether the partition's sign-off or the project's checks were running beside it at that
+moment was not read from the logs. Of the groups that had ended, slack failed (hold/shift/FF -0.071741 ns, 767 of
+25731 endpoints, inside the store buffer's scan chain), macros failed on three differences between the partition's
+LEF and the layout's (the M5 obstructions and the VDD and VSS pins, which the top's flow abstract changes on purpose),
+and corners, coverage and power passed. The top's sign-off therefore has no verdict from this run. Flat timing,
+both scan shift simulations, the four-state runs, the targets and the hand-off views then ran on r8 and run 12:
+scan shift passed at both levels, the RTL four-state run passed, and flat timing, the netlist four-state run and the
+targets failed and stand in ``signoff/pending`` with run r6's figures, not refreshed from this run in this stop.

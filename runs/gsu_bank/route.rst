@@ -172,3 +172,32 @@ The margins changed little before routing: after the tree the partition had 5,09
 threads, and its global route ended over by 252 where run 9's ended clean, so which of these slows the router is not
 known. Run 11 had reached round 10 (2,723 violations, 3 h 17 min) when this record was written, and its end
 iteration is 30.
+
+Run 12: the full run at 0fb46c4
+-------------------------------
+
+Run 12 is the partition of ``make signoff`` from an empty build folder at 0fb46c4, at eight threads, with detailed
+routing bounded at nine rounds (0 to 8) so that it ends beside the top's route. Global route and the first rounds
+repeated run 11 exactly (overflow 252; 35,549, 21,287, 21,059, 9,755 and 6,879 violations after rounds 0 to 4). The
+route stage took 10,654 s and left 3,839 violations after round 8::
+
+   [INFO DRT-0199]   Number of violations = 3839.
+
+``signoff run signoff/gsu_bank.toml`` ran whole in both modes (1,244 s) and ended::
+
+   SIGNOFF FAIL gsu_bank (not signed off): 21 passed; failed: drc, clocks, record; open: routing, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals
+
+Its own lines for the misses:
+
+- setup/func/SS: -0.08655 ns, ``cmd_offset_q[36]`` to ``g_macro[3].u_sram.u_macro/wdata_in[57]``; 289 of 5064
+  endpoints miss, by 5.948 ns in all.
+- output_setup/func/SS: -0.031331 ns to ``scan_out[7]``.
+- hold/func/FF: -0.009213 ns, 86 of 5064 endpoints; hold/shift/FF: -0.014982 ns, 90 of 7284 endpoints.
+- slew/func/SS: 402 pins over; worst ``_35756_/A2`` 0.4693 ns (at most 0.32).
+- lvs shorts: 189 shorts, VDD to VSS among them, the router's leftovers.
+- port_skew/func/SS/clk: 0.063776 ns (at most 0.05), 128 of 2155 port registers over.
+- routing: 4 of 27 items passed (cut shorts on V2 to V4, cut spacing on V3, the router's leftovers); drc: 3 of 10
+  items passed.
+
+The figures of ``signoff/pending`` are still run 9's and were not refreshed from this run in this stop; the record
+item fails for that reason among others, and is open.
