@@ -485,8 +485,8 @@ did not end: after 1,211 s, with power done, its own process was stopped by the 
 
    Out of memory: Killed process 17154 (python3) total-vm:50606340kB, anon-rss:45217652kB
 
-The machine has 47 GB. Whether the partition's sign-off or the project's checks were running beside it at that
-moment was not read from the logs. Of the groups that had ended, slack failed (hold/shift/FF -0.071741 ns, 767 of
+The machine has 47 GB. By the stage stamps, the partition's sign-off ended at 13:25 and the top's was stopped at
+13:35, and the project's checks start only after both, so the sign-off command's own process held 45 GB alone. Of the groups that had ended, slack failed (hold/shift/FF -0.071741 ns, 767 of
 25731 endpoints, inside the store buffer's scan chain), macros failed on three differences between the partition's
 LEF and the layout's (the M5 obstructions and the VDD and VSS pins, which the top's flow abstract changes on purpose),
 and corners, coverage and power passed. The top's sign-off therefore has no verdict from this run. Flat timing,
