@@ -48,10 +48,12 @@ signoff_only() {
 }
 
 # A whole run passes only on SIGNOFF PASS. OPEN, where every failure is pending, returns 3.
+# A whole run also renews runs/signoff.csv, which its record check reads on the next run, so the
+# file is committed from the run whose figures the documents quote.
 signoff_whole() {
     local config=$1 out=$2
     mkdir -p "$out.log.d"
-    signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-8}" 2>&1 | tee "$out.log.d/run.log"
+    signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-8}" --record 2>&1 | tee "$out.log.d/run.log"
     if tail -n 1 "$out.log.d/run.log" | grep -q '^SIGNOFF PASS'; then
         return 0
     elif tail -n 1 "$out.log.d/run.log" | grep -q '^SIGNOFF OPEN'; then

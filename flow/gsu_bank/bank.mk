@@ -16,7 +16,7 @@ BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BANK_RESULTS = build/gsu_bank/results/asap7/gsu_bank/base
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-finish
-.PHONY: bank-synth-again bank-floorplan-again bank-place-again bank-cts-again bank-route-again bank-finish-again
+.PHONY: bank-synth-again bank-floorplan-again bank-place-again bank-cts-again bank-route-again bank-eco-again bank-finish-again
 
 # files.synth of the sign-off configuration is the synthesized netlist.
 bank-synth:
@@ -59,6 +59,22 @@ bank-cts-again: $(BANK_RESULTS)/3_place.odb
 
 bank-route-again: $(BANK_RESULTS)/4_cts.odb
 	$(BANK_FLOW) do-route
+	cp -p $(BANK_RESULTS)/5_2_route.odb $(BANK_RESULTS)/5_2_route_routed.odb
+
+# Repair after routing, on the router's database. Parasitics are extracted in a session of their
+# own, slew and hold are repaired on them, and the router then works on the nets that changed.
+# The result replaces 5_2_route.odb, and fill and 5_route.odb follow as in the route stage.
+BANK_ECO = ECO_INPUT=5_2_route_routed.odb \
+	ECO_SPEF=$(abspath $(BANK_RESULTS))/5_2_route_routed.spef \
+	ECO_OUTPUT=$(abspath $(BANK_RESULTS))/5_2_route.odb \
+	GSU_SDC=flow/gsu_bank/func.sdc \
+	ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+	ECO_ROUTE_ARGS="-droute_end_iter 8 -drc_report_iter_step 1 -verbose 1"
+
+bank-eco-again: $(BANK_RESULTS)/5_2_route_routed.odb
+	$(BANK_ECO) $(BANK_FLOW) run RUN_SCRIPT=flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(BANK_ECO) $(BANK_FLOW) run RUN_SCRIPT=flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
+	$(BANK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 bank-finish-again: $(BANK_RESULTS)/5_route.odb
 	$(BANK_FLOW) do-finish do-gds

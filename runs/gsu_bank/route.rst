@@ -201,3 +201,41 @@ Its own lines for the misses:
 
 The figures of ``signoff/pending`` are still run 9's and were not refreshed from this run in this stop; the record
 item fails for that reason among others, and is open.
+
+Run 13: the full run at 1677ae7
+-------------------------------
+
+Run 13 is the partition of ``make signoff`` from an empty build folder on a new machine, at 1677ae7, whose flow is
+that of 0fb46c4. It repeated run 12 to the violation: global route over by 252, 35,549 violations after round 0 and
+3,839 after round 8. The route stage took 9,606 s (peak 12.1 GB), finish 246 s and the views 139 s. Sign-off ran
+whole in both modes and ended as run 12 did::
+
+   SIGNOFF FAIL gsu_bank (not signed off): 21 passed; failed: drc, clocks, record; open: routing, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals
+
+Its slack, slew, skew, routing and LVS lines equal run 12's. DRC found 199 markers in seven rules (M4.S.2 108,
+M4.AUX.3 24, V4.S.1-2-3 24, M5.S.2 12, M4.S.1 6, V3.S.2 2, V3.S.1 1), all where the router left violations. The record
+item fails on wire length only (286,270 um against run 9's 272,860 in ``runs/signoff.csv``). ``signoff/pending`` now
+carries run 13's figures, and ``make signoff`` renews ``runs/signoff.csv`` from each whole run.
+
+Repair after routing, on run 13
+-------------------------------
+
+Extraction drops the router's patches from the database it runs on. The script of run 9's ECO was not kept, so
+whether it extracted in the session that then routed is not known. This trial (``make bank-eco-again``, ``flow/lib/eco_extract.tcl`` and
+``flow/lib/eco_repair.tcl``) extracts in a session of its own, and the repair session reads the SPEF. Its timing
+matched sign-off's::
+
+   worst slack max -86.55
+   worst slack min -11.35
+   [INFO RSZ-0034] Found 71 slew violations.
+   [INFO RSZ-0038] Inserted 19 buffers in 71 nets.
+   [INFO RSZ-0046] Found 372 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 658 hold buffers.
+
+Setup repair is left out of the script: on a routed database the resizer stopped at RSZ-0074 (a net's tree built
+from the global route did not reach all its pins), and without an open incremental global route it crashed in the
+router's net callback. Legalization of the 677 new cells moved neighbours by 0.3 um on average and 10.3 um at most,
+and raised the wire length estimate by 5%. The router then had to work over much of the partition again: its first round stood at
+26,350 violations halfway through, 13 minutes in, against 3,839 before the ECO. It was stopped there, to leave the
+machine's memory to the top's sign-off, so the trial has no routed result. The next try places the buffers with a
+small displacement limit, so that fewer nets lose their wires.
