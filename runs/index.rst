@@ -27,12 +27,16 @@ gsu       r7         detailed route   -3.28     -3.28     met (tree)  13,953    
 gsu_bank  11         detailed route   0.00      0         met (tree)  252           2,723     5,097 (cells and SRAMs)
 gsu_bank  12         GDS, sign-off    -86.6     -5,948    -9.2 (FF)   252           3,839     see record
 gsu       r8         GDS, sign-off    see record                         19,343        58,351    see record
+gsu_bank  13         GDS, sign-off    -86.6     -5,948    -15.0 (FF)  252           3,839     3,049 / 5,296
+gsu       r9         GDS, sign-off    -383.8    -82,500   -75.1       19,343        58,351    5,978 / 7,148
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are
 the full run of ``make signoff`` at b5afd2f: their slack is the flow's after the tree, the DRC column holds the
 router's count after its last finished round (round 1 for r7, round 10 for run 11, whose routing was still going when
 the table was written), and neither has reached GDS or sign-off yet. Trial grt-m5 is a global route of r6's tree
-database with the flow abstract and M5 blockages of aa7db65. Records:
-``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 to 11), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r7, with the trials on r6), ``mutants.rst`` (the first
+database with the flow abstract and M5 blockages of aa7db65. Runs 13 and r9 are ``make signoff`` from an empty build folder at 1677ae7, which repeats the flow of 0fb46c4, and
+their figures come from their sign-off runs; r9's sign-off was stopped before its routing, ir and lvs checks reported.
+Records:
+``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 to 13), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r9, with the trials on r6), ``mutants.rst`` (the first
 mutant run and the partition's survivors). The Murphi model runs are recorded in ``model/murphi/README.rst``.

@@ -493,3 +493,57 @@ and corners, coverage and power passed. The top's sign-off therefore has no verd
 both scan shift simulations, the four-state runs, the targets and the hand-off views then ran on r8 and run 12:
 scan shift passed at both levels, the RTL four-state run passed, and flat timing, the netlist four-state run and the
 targets failed and stand in ``signoff/pending`` with run r6's figures, not refreshed from this run in this stop.
+
+r9: the full run at 1677ae7
+---------------------------
+
+r9 is the top of ``make signoff`` from an empty build folder on a new machine, at 1677ae7, whose flow is that of
+0fb46c4. It repeated r8 through routing: 6,046 hold buffers and 0.00 ps of setup slack after the tree, global route
+over by 19,343, and 85,494 and 58,351 violations after rounds 0 and 1. The route stage took 7,561 s and the final
+stage 546 s, beside partition run 13.
+
+Since r8's sign-off had been stopped by the kernel at 45 GB, the machine was given a 40 GB swap file before the run.
+The command's own process outgrew it while the DRC windows ran, and two more swap files (50 GB and 15 GB) were added
+by hand while it ran. It stood at 121 GB (38 GB resident) 90 minutes after the power check ended, alone and still
+busy after DRC had reported. By then 27 of its 34 checks had reported::
+
+   FAIL  slack        33 of 43 items passed, 552 s
+   OPEN  electrical   1 of 13 items passed, 546 s
+   FAIL  macros       10 of 11 items passed, 1002 s
+   OPEN  clocks       11 of 16 items passed, 2497 s
+   OPEN  drc          3 of 22 items passed, 3768 s
+
+and placement, size, grid, design, structure, equiv, crossings, coverage, parasitics, corners, power, bench, rtl,
+gatesim, exceptions, constrained, sdc, mutants and rebuilt passed. Routing, ir, lvs, levels, goals, faults and record
+had not reported when the run was stopped, so r9 has no verdict either.
+
+Its misses, which r8 had shown only in part:
+
+- setup/func/SS: -0.38382 ns, ``u_issue.sb_store`` to ``u_store_buf.g_entry[0].g_lane[1].word_q[24]``; 765 of 18650
+  endpoints miss, by 82.5 ns in all (TT -0.15081 ns, FF -0.019914 ns).
+- hold: -0.075075 ns at SS, -0.073901 ns at TT and -0.071741 ns at FF, in both modes, from one store buffer lane's
+  register into the scan input of another (767 of 25731 endpoints at FF in shift mode).
+- slew: 3,482 pins over at SS, worst 0.8453 ns at the test enables of the store buffer's clock gates, which hang on
+  ``scan_en``; capacitance: 22 pins over, worst 121.1 fF against 92.16 fF.
+- clocks: port skew 0.12637 ns at SS (1,373 of 4,424 port registers, ``u_store_buf.held[1]`` at 0.4962 against a
+  mean of 0.6226), and clock slew 266.75 ps at TT at the store buffer's lane registers.
+- macros: three differences between the hand-off abstract of the partition and the flow abstract that the top was
+  built with, the M5 obstructions and the VDD and VSS pins, which the flow abstract changes on purpose.
+- drc: markers in 19 rules on the 119 of 594 windows drawn, led by M4.S.2 (2,172), M5.S.2 (1,202), M4.AUX.3 (984),
+  M4.S.1 (754) and M6.S.2 (510), at x = 20 to 30 um round the middle of the spine's west end.
+
+The project's checks were run by hand on r9 and run 13 while the sign-off went on, with the scripts of the run.
+Flat timing failed 30 of 88 items, all round the store buffer and the clock::
+
+   FAIL func/SS/setup/spine_to_spine: worst -383.8 ps at u_store_buf.g_entry[0].g_lane[1].word_q[24]$_DFF_P_/D, 691 of 12918 endpoints failing
+   FAIL func/SS/hold/port_to_spine: worst -97.6 ps at u_store_buf.g_entry[0].g_lane[1].word_q[34]$_DFF_P_/D, 345 of 3617 endpoints failing
+   FAIL func/SS/setup/spine_to_partition: worst -133.7 ps at u_bank2/rsp_data[385]$_DFF_P_/D, 1623 of 8684 endpoints failing
+   FAIL func/SS/htree_taps: spread 26.3 ps, limit 15 ps (u_bank0/clk 306.0, u_bank1/clk 280.0, u_bank2/clk 305.3, u_bank3/clk 279.7, htree_tap_west 300.9, htree_tap_east 280.3 ps)
+   FAIL func/SS/insertion: latest 769.6 ps over 15547 registers and 37 macros, limit 600 ps
+   FAIL func/SS/skew: spread 243.5 ps over both levels (526.1 to 769.6 ps), limit 100 ps
+
+Scan shift passed all 8 chains of the partition and all 64 of the top on the final netlists, and the RTL four-state
+run passed. The netlist four-state run failed as in r6 (``req_ready`` unknown at 248 of 253 ``clk`` edges), and the
+targets passed 9 of 11 items: utilization at the start (49.4% and 48.2%), both channels (9.072 um), SLVT share (13.8%
+and 13.7%), hold buffer area (7.17% with 2,997 buffers and 7.38% with 6,052) and the partition's drop (0.483%); the
+top's drop and the sum have no figure without the top's ir check.

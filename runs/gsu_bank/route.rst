@@ -212,7 +212,7 @@ whole in both modes and ended as run 12 did::
 
    SIGNOFF FAIL gsu_bank (not signed off): 21 passed; failed: drc, clocks, record; open: routing, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals
 
-Its slack, slew, skew, routing and LVS lines equal run 12's. DRC found 199 markers in seven rules (M4.S.2 108,
+Its slack, slew, skew, routing and LVS lines equal run 12's. DRC found 177 markers in seven rules (M4.S.2 108,
 M4.AUX.3 24, V4.S.1-2-3 24, M5.S.2 12, M4.S.1 6, V3.S.2 2, V3.S.1 1), all where the router left violations. The record
 item fails on wire length only (286,270 um against run 9's 272,860 in ``runs/signoff.csv``). ``signoff/pending`` now
 carries run 13's figures, and ``make signoff`` renews ``runs/signoff.csv`` from each whole run.
@@ -232,9 +232,11 @@ matched sign-off's::
    [INFO RSZ-0046] Found 372 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 658 hold buffers.
 
-Setup repair is left out of the script: on a routed database the resizer stopped at RSZ-0074 (a net's tree built
-from the global route did not reach all its pins), and without an open incremental global route it crashed in the
-router's net callback. Legalization of the 677 new cells moved neighbours by 0.3 um on average and 10.3 um at most,
+Setup repair is left out of the script. In trials of the script on a small routed block from the installed flow's
+examples, the resizer's setup repair stopped at RSZ-0074 (a net's tree built from the global route did not reach all
+its pins), and without an open incremental global route it crashed in the router's net callback. The same trials
+showed a router run on a database with extracted parasitics losing pin connections, which is why extraction has a
+session of its own. Legalization of the 677 new cells moved neighbours by 0.3 um on average and 10.3 um at most,
 and raised the wire length estimate by 5%. The router then had to work over much of the partition again: its first round stood at
 26,350 violations halfway through, 13 minutes in, against 3,839 before the ECO. It was stopped there, to leave the
 machine's memory to the top's sign-off, so the trial has no routed result. The next try places the buffers with a
