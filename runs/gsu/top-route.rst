@@ -504,8 +504,8 @@ stage 546 s, beside partition run 13.
 
 Since r8's sign-off had been stopped by the kernel at 45 GB, the machine was given a 40 GB swap file before the run.
 The command's own process outgrew it while the DRC windows ran, and two more swap files (50 GB and 15 GB) were added
-by hand while it ran. It stood at 121 GB (38 GB resident) 90 minutes after the power check ended, alone and still
-busy after DRC had reported. By then 27 of its 34 checks had reported::
+by hand while it ran. It passed 136 GB (45 GB resident) 105 minutes after the power check ended, alone and still
+busy after DRC had reported, and was still growing by about 0.8 GB a minute. By then 27 of its 34 checks had reported::
 
    FAIL  slack        33 of 43 items passed, 552 s
    OPEN  electrical   1 of 13 items passed, 546 s

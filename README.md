@@ -40,7 +40,7 @@ levels, and the four-state check of the netlists fails because `req_ready` stays
 rests on the kit's typical-only views, so SRAM paths are estimates.
 
 The top's sign-off needs more memory than the machine has. In run r8 the kernel stopped it at 45 GB. For r9 the
-machine was given swap files by hand (105 GB in all), and the command's own process grew past 120 GB after its power
+machine was given swap files by hand (105 GB in all), and the command's own process grew past 130 GB after its power
 check and had not ended its routing, ir and lvs checks when the run was stopped. `make signoff` does not add swap, so
 on a machine without it the top's sign-off is stopped by the kernel. The top's static drop therefore has no figure
 from r9, and run r6's (15.7% on VDD and 22.0% on VSS) stands in the table.
@@ -76,7 +76,7 @@ from r9, and run r6's (15.7% on VDD and 22.0% on VSS) stands in the table.
 - Two of the partition's surviving mutants change only power (a clock gate's test enable inverted), which no bench
   result can see (`runs/mutants.rst`).
 - The hand-off SDC of both levels sources the sign-off command's `sdc.tcl` for its clock arrival procedures.
-- The top's sign-off needs well over the machine's 47 GB of memory: in r9 its own process passed 120 GB with swap
+- The top's sign-off needs well over the machine's 47 GB of memory: in r9 its own process passed 130 GB with swap
   added by hand, so `signoff run signoff/gsu.toml` needs a machine with swap or more memory.
 - Repair after routing is not part of the flow yet. In trials on a small routed block the resizer's setup
   repair stopped at RSZ-0074, and the trial of slew and hold repair on run 13 sent the router over much of the
