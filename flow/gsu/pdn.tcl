@@ -38,8 +38,14 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells gsu_bank -h
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # queue SRAMs
+# Each queue SRAM draws its 4 mW through 18 narrow M4 pin stripes a rail, and the core grid's
+# M5 straps crossed it only once or twice, so the static drop peaked at the SRAMs (7.2% at r10).
+# Four M5 straps a rail across each SRAM, joined to the M6 straps over it, halve that drop. The
+# outermost strap stays 0.4 um inside the pin edge, clear of the pin vias.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid srams -layer M5 -width 0.312 -spacing 0.168 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 # bumps
 # A bump of each rail every 30 um along its own M9 straps, the VSS rows 15 um above the VDD rows,

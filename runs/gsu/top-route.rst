@@ -632,3 +632,31 @@ The 40 um square at the west edge round the spine, where 6,704 of r9's overflowe
 left lies further east along the spine (x = 40 to 120 um). The small setup and hold misses after the tree come from
 legalization after repair, and were not repaired in the trial. The trial was not routed in detail, and its figures
 are not yet those of a full run.
+
+Grid trials at the queue SRAMs
+------------------------------
+
+The ir check alone on r10 put the top's worst drop at the queue SRAMs (7.17% on VDD, 7.10% on VSS). On trial hb's
+global route, each queue SRAM was crossed by only one or two M5 straps a rail of the core grid (0.12 um wide), which
+collect its 4 mW from 18 M4 pin stripes a rail. Sign-off's ir check needs extracted parasitics, so the trials were
+judged with OpenROAD's own analysis (``analyze_power_grid``) on copies of trial hb's global route with the grid
+rebuilt, at SS, with the bump points of ``signoff/gsu.bumps.toml`` as sources, 4 mW an SRAM, 83.36 mW a partition and
+the cells' power at an input activity of 0.2. That analysis reads the stock grid 1.6 points higher than sign-off did
+on r10 (8.82% against 7.17%), so only its differences count here.
+
+=========================================================== ========= =========
+Grid                                                        VDD drop  VSS drop
+=========================================================== ========= =========
+stock grid, rebuilt (same as trial hb)                      8.82%     8.65%
+four M5 straps a rail, 0.312 um, over each queue SRAM       4.51%     5.51%
+the same at 0.504 um                                        4.23%     5.37%
+0.312 um straps over the SRAMs and M7 straps every 5.4 um   3.23%     3.54%
+=========================================================== ========= =========
+
+The straps over the SRAMs are now in ``flow/gsu/pdn.tcl``: they cost M5 tracks over the SRAMs only, where the
+overflow is horizontal. Wider straps gain little, since the rest of the drop lies in M6 and M7 between the SRAMs and
+the bumps, and in the partitions' own current (the cells beside the SRAMs and the partition pins there read about
+15 mV, 2.4%). Halving the M7 pitch takes the drop to about 3.5%, but doubles the M7 tracks held by the grid (from 11%
+to 22%), where the store data climbs in from the west edge, so it waits for a global route that shows the room. A
+trial that added M6 straps in the SRAM grid left them unconnected (PSM-0069) and was dropped. None of these gets the
+top within its 2% share.
