@@ -66,6 +66,7 @@ export GSU_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 export PRE_CTS_TCL = flow/gsu_bank/clock.tcl
 export POST_CTS_TCL = flow/lib/post_cts.tcl
 export GSU_SDC = flow/gsu_bank/func.sdc
+export GSU_REPAIR_ROUTE_TCL = flow/gsu_bank/global_route.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 

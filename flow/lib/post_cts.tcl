@@ -37,6 +37,28 @@ if {[info exists ::env(GSU_HOLD_CELLS)]} {
   repair_timing_helper -hold {*}$repair_args
 }
 detailed_placement {*}$placement_args
+
+# repair on global-route parasitics
+# Placement parasitics miss the wires into the SRAM pins: on partition run 14's global route the
+# write data missed hold by 40 ps and setup by 23 ps where the tree step had met both. A repair
+# after the route stage's own global route stalled in the incremental route that follows it
+# (partition run 10 and trial grt-repair), so the route here is a throwaway: the route stage
+# routes again from the repaired placement. The flow clears the route stage's settings in this
+# stage, so the level names its routing set-up in GSU_REPAIR_ROUTE_TCL.
+if {[info exists ::env(GSU_REPAIR_ROUTE_TCL)]} {
+  source $::env(GSU_REPAIR_ROUTE_TCL)
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  if {[info exists ::env(GSU_HOLD_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(GSU_HOLD_CELLS)]
+  }
+  repair_timing_helper {*}$repair_args
+  if {[info exists ::env(GSU_HOLD_CELLS)]} {
+    set_dont_use [get_lib_cells $::env(GSU_HOLD_CELLS)]
+  }
+  detailed_placement {*}$placement_args
+}
+
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency

@@ -340,3 +340,56 @@ Legalization moved the new cells by 5.9 um at most. The router's first round sti
 and stood at 74,554 violations at 90% of it, against 259 before the repair, so the trial was stopped there and has
 no routed result. Locking the neighbours did not keep the router local, and the cause is not found. The full run
 still has no repair after routing.
+
+Run 15: the partition of the full run at 8be1de6
+------------------------------------------------
+
+``make signoff`` at 8be1de6 (full run r11) built the partition from an empty build folder at eight threads. Its
+flow is run 14's, and it repeated run 14 exactly: 2,889 cells after the tree step's hold repair, global route
+without overflow and a clock slack of -15.619 ps, 27,990 violations after the first round of detailed routing and
+259 after the ninth, and the same sign-off figures::
+
+   fail setup/func/SS: -0.081958 ns (at least 0), cmd_offset_q[36]$_DFF_P_/QN to g_macro[3].u_sram.u_macro/wdata_in[61]; 210 of 5064 endpoints miss, by 3.915 ns in all
+   fail hold/func/FF: -0.020139 ns (at least 0), g_wdata[1].g_lane[2].wdata_q[1]$_DFF_P_/QN to g_macro[1].u_sram.u_macro/wdata_in[5]; 71 of 5064 endpoints miss, by 0.4018 ns in all
+   SIGNOFF OPEN gsu_bank (not signed off): 22 passed; open: routing, drc, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, record
+
+Every miss is on the pending list with run 14's figure, so the verdict is OPEN.
+
+Repair on global-route parasitics (trials grt-repair and tree-grt)
+------------------------------------------------------------------
+
+Run 14's tree step met setup with its 60 ps margin and hold with 10 ps on placement parasitics, yet the same
+database read -15.6 ps of setup at global route and -82.0 ps at sign-off, and its SRAM write data missed hold by
+20.1 ps at FF. The route stage skips its own repair (``SKIP_INCREMENTAL_REPAIR``) since run 10, whose incremental
+global route after that repair ran for over two hours.
+
+Trial ``grt-repair`` ran the route stage on run 14's tree database at four threads with that repair switched on.
+With global-route parasitics the write data missed hold by 40.2 ps (387 endpoints) and setup by 23.1 ps. The repair
+took setup to +41.9 ps with 92 resized cells, and hold to -6.5 ps with 10 buffers::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -23.125 |      -55.0 |     -114.5 |    387 | g_macro\[5\].u_sram.u_macro/wdata_in[2]
+    final |       0 |      92 |        1 |      0 |     2 |    +0.0% |   41.874 |        0.0 |        0.0 |      9 | g_wdata\[1\].u_gate.u_icg/ENA
+    final |       3 |      10 |            0 |    +1.7% |  -6.532 | -18.367 | g_macro[1].u_sram.u_macro/wdata_in[7]
+
+The incremental global route after it then ran for over 20 minutes, as in run 10, and the trial was stopped.
+
+The tree step therefore now makes a global route of its own after its repair on placement parasitics, repairs setup
+and hold again on that route's parasitics with the delay cells free, and legalizes, and the route stage routes again
+from scratch (``GSU_REPAIR_ROUTE_TCL`` in ``flow/gsu_bank/config.mk``, ``flow/lib/post_cts.tcl``). Trial
+``tree-grt`` ran the tree step and the route stage's global route that way at two threads, on run 14's placement:
+
+=============================== ============ ============
+Figure at global route          run 14       tree-grt
+=============================== ============ ============
+setup slack                     -15.6 ps     +16.3 ps
+hold slack (write data)         -40.2 ps     -16.5 ps
+resized cells (second repair)   none         172
+hold cells (second repair)      none         10
+overflow                        0            23 (M2)
+routing demand                  457,650      478,463
+=============================== ============ ============
+
+Hold repair stops at RSZ-0064 at the write data: each SRAM write data pin is reached both by the short path from
+the lane data registers and by the long path from the element offsets through the write select, and a buffer at the
+pin delays both. The trial was not routed in detail. The 23 overflowed edges are for the detailed router, and the
+next full run takes the partition through it.
