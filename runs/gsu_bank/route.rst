@@ -345,8 +345,8 @@ Run 15: the partition of the full run at 8be1de6
 ------------------------------------------------
 
 ``make signoff`` at 8be1de6 (full run r11) built the partition from an empty build folder at eight threads. Its
-flow is run 14's, and it repeated run 14 exactly: 2,889 cells after the tree step's hold repair, global route
-without overflow and a clock slack of -15.619 ps, 27,990 violations after the first round of detailed routing and
+flow is run 14's, and it repeated run 14 exactly: the same hold repair in the tree step, global route without
+overflow and a clock slack of -15.619 ps, 27,990 violations after the first round of detailed routing and
 259 after the ninth, and the same sign-off figures::
 
    fail setup/func/SS: -0.081958 ns (at least 0), cmd_offset_q[36]$_DFF_P_/QN to g_macro[3].u_sram.u_macro/wdata_in[61]; 210 of 5064 endpoints miss, by 3.915 ns in all
