@@ -32,6 +32,9 @@ gsu       r9         GDS, sign-off    -383.8    -82,500   -75.1       19,343    
 gsu       r10        detailed route   0.00      0         +4.0 (tree) 19,343        58,351    r9 repeated
 gsu       hb         global route     -9.55     -20.9     -5.0 (tree) 9,547         not run   see record
 gsu_bank  14         GDS, sign-off    -82.0     -3,915    -20.1 (FF)  0             259       3,063 / 5,310
+gsu_bank  tree-grt   global route     +16.3     0         -16.5 (GR)  23            not run   see record
+gsu_bank  15         GDS, sign-off    -82.0     -3,915    -20.1 (FF)  0             259       3,063 / 5,310
+gsu       r11        GDS, sign-off    -239.3    -24,900   -107.6      8,743         23,660    5,827 / 6,997
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are
@@ -42,7 +45,10 @@ database with the flow abstract and M5 blockages of aa7db65. Runs 13 and r9 are 
 their figures come from their sign-off runs; r9's sign-off was stopped before its routing, ir and lvs checks reported. Run r10 is the top of ``make signoff`` at d97ac1d, which repeated r9 through detailed routing (its slack and hold
 are the tree step's) and went no further, and trial hb is the tree step and global route of the same placement with
 the delay cells for hold. Run 14 is the partition on the same placement with the delay cells, taken to sign-off by
-the stage targets, with its figures from its sign-off run.
+the stage targets, with its figures from its sign-off run. Runs 15 and r11 are ``make signoff`` from an empty build
+folder at 8be1de6, the first full run that reached the sign-off command whole at both levels and in both modes; run
+15 repeated run 14. Trial tree-grt is the partition's tree step with a second repair on global-route parasitics,
+taken to global route, with its hold slack from that repair.
 Records:
-``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 to 14), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r10, with the trials on r6 and trial hb), ``mutants.rst`` (the first
+``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 to 15 and trial tree-grt), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r11, with the trials on r6, trial hb and the grid trials), ``mutants.rst`` (the first
 mutant run and the partition's survivors). The Murphi model runs are recorded in ``model/murphi/README.rst``.

@@ -2,19 +2,19 @@ name,figure,value
 gsu,bench_conflict_excess_cycles,0
 gsu,bench_load_latency_cycles,14
 gsu,bench_stream_cycles_per_request,1
-gsu,cell_area_um2,5999.55
+gsu,cell_area_um2,5826.84
 gsu,core_area_um2,54901.3
 gsu,die_area_um2,56956.5
 gsu,excepted_endpoints,580
 gsu,exceptions,15
-gsu,hold_slack_ns,-0.122767
+gsu,hold_slack_ns,-0.107609
 gsu,max_delays_ns,1
 gsu,period_ns,1
-gsu,power_mw,404.183
-gsu,setup_slack_ns,-0.263804
+gsu,power_mw,403.022
+gsu,setup_slack_ns,-0.239294
 gsu,synth_cells,32521
 gsu,timed_endpoints,46646
-gsu,wire_length_um,1.18747e+06
+gsu,wire_length_um,1.14593e+06
 gsu_bank,bench_conflict_excess_cycles,0
 gsu_bank,bench_load_latency_cycles,14
 gsu_bank,bench_stream_cycles_per_request,1

@@ -130,8 +130,13 @@ checks() {
     step scan_shift_gsu bash scripts/scan_shift.sh gsu
     step xcheck bash scripts/xcheck.sh rtl
     step xcheck_netlist bash scripts/xcheck.sh netlist
-    step targets bash scripts/check_targets.sh build/targets
     step handoff make handoff
+
+    # The static drop of each level comes from its sign-off report, which is written when the run ends.
+    while [ ! -e "$run_dir/top.counts" ]; do
+        sleep 60
+    done
+    step targets bash scripts/check_targets.sh build/targets
 }
 
 if [ "$tree_status" -eq 0 ]; then

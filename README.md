@@ -9,70 +9,67 @@ queue, sort, issue, store buffer, result merge and AHB-Lite registers.
 
 ![Routed top](runs/gsu/route.png)
 
-The picture shows the routed top of run r9 (`runs/gsu/top-route.rst`), drawn from its GDS with the partition GDS in
-it by `scripts/gds_picture.py`, with M4 in red and M6 in orange. The partitions fill the four corners with their
+The picture shows the routed top of run r11 (`runs/gsu/top-route.rst`), drawn from its GDS with the partition GDS
+in it by `scripts/gds_picture.py`, with M4 in red and M6 in orange. The partitions fill the four corners with their
 SRAMs along the top and bottom edges, and the spine runs across the middle. The top's M6 wires cover the spine and
-most of the partitions, whose own wiring stays on M1 to M5. The routed partition of run 14 alone is in
+most of the partitions, whose own wiring stays on M1 to M5. The routed partition alone is in
 `runs/gsu_bank/route.png`.
 
 ## Status
 
-The first full pass has run at full size. One `make signoff` from an empty build folder at 1677ae7 (partition run
-13, top run r9) built both levels to GDS, ran `signoff run` whole on the partition in both modes, and ran the top's
-sign-off in both modes until it was stopped with routing, ir and lvs still to report. The project's own checks were
-run on the same databases. Nothing is signed off, and every miss is listed in `signoff/pending` with its figure.
+The first full pass has run at full size. One `make signoff` from an empty build folder at 8be1de6 (partition run
+15, top run r11) built both levels to GDS with the kit's delay cells in hold repair, ran `signoff run` whole on both
+levels in both modes, and ran the project's own checks on the same databases. Nothing is signed off. The partition
+ends in SIGNOFF OPEN, with every miss on the pending list. The top ends in SIGNOFF FAIL on one new miss (output hold
+at FF, -5.5 ps), which is now listed in `signoff/pending` with the others.
 
-Hold repair after the tree now may use the kit's delay cells (HB4xp67 gives 36 ps at FF in the area of a BUFx4), which
-the platform's list bars, and a second pass with BUFx2 takes what they leave. The partition's hold cells fell from
-2,997 to 2,363, most of them on the store data inputs along the pin edge, and its global route then ended without
-overflow. At the top, a trial of the tree step and global route on r9's placement (trial hb) took the hold cells from
-6,052 to 2,765 and the overflow from 19,343 to 9,547. The next full run builds both levels with it.
+The partition (run 15, `runs/gsu_bank/route.rst`) repeats run 14. It routes globally without overflow and in nine
+rounds of detailed routing to 259 violations. Setup misses by 82.0 ps at SS (210 endpoints, TNS -3.92 ns) into the
+SRAM write data, hold by 20.1 ps at FF into the SRAM write data and by 12.2 ps at SS at five `cmd_lanes` inputs, and
+217 pins are over the slew limit. DRC and LVS find the router's leftovers (7 markers, 47 shorts). No repair runs
+after routing yet. On global-route parasitics the write data already misses hold by 40 ps where the tree step saw
+it met, so the tree step now repairs a second time on a global route of its own: in trial tree-grt setup at global
+route went from -15.6 to +16.3 ps and write-data hold from -40.2 to -16.5 ps, for 23 overflowed gcell edges. That
+change is not in run 15.
 
-The partition (run 14, `runs/gsu_bank/route.rst`), built with the delay cells on a placement identical to run 13's by the
-stage targets, routes in nine rounds to 259 violations (run 13: 3,839). Its sign-off ends in FAIL. Setup misses by
-82.0 ps at SS (210 endpoints, TNS -3.92 ns) into the SRAM write data, hold by 20.1 ps at FF into the SRAM write data
-and 12.2 ps at SS at five `cmd_lanes` inputs, and 217 pins are over the slew limit. DRC and LVS find the router's
-leftovers (7 markers, 47 shorts), and port skew now passes (48.4 ps against 50 ps). No repair runs after routing yet.
-The script for it now legalizes only the cells that it adds or resizes. Run 14's views have not been used by a top
-yet, so the top's figures below are those of r9 with run 13.
+The top (run r11, `runs/gsu/top-route.rst`) is built on the partition's tree views and signed off on its routed
+views. With the delay cells its hold cells fell from 6,052 to 2,891 (5.03% of cell area), global route overflow
+from 19,343 to 8,743, and the router's leftovers after two rounds from 58,351 to 23,660. Setup misses by 239.3 ps at
+SS (433 endpoints, TNS -24.9 ns) on the fault compare from the index bound, whose register sits on a late gated
+clock branch, and hold by 107.6 ps in shift mode and 83.1 ps at FF at the store data and scan inputs of the port
+registers, which lie up to 168.6 ps from their mean. The scan enable reaches the store buffer's clock gates with
+795 ps of slew. DRC and LVS find the router's leftovers round the west corner (markers in 19 rules, 807 shorts).
+Flat timing of both levels fails 30 of 88 items: the H-tree taps spread 21.5 ps at SS, insertion reaches 831.2 ps
+and skew 319.2 ps, and the store data paths into the partitions miss by 326.3 ps. Scan shift passes through all
+chains of both levels, and the four-state check of the netlists fails because `req_ready` stays unknown after reset.
+The SRAM timing rests on the kit's typical-only views, so SRAM paths are estimates.
 
-The top (run r9, `runs/gsu/top-route.rst`) is built on the partition's tree views and signed off on its routed views.
-It overflows by 19,343 gcell edges at global route, mostly on M6 and M4 in the west half of the spine, and its
-detailed routing is bounded at two rounds, which leave 58,351 violations. After routing, the store buffer's lane
-clocks detour round the congestion. Setup misses by 383.8 ps at SS (765 endpoints, TNS -82.5 ns), hold by 75.1 ps in
-the store buffer's scan chain, port registers lie up to 126.4 ps from their mean, and the scan enable reaches the
-store buffer's clock gates with 845 ps of slew. Flat timing of both levels fails 30 of 88 items: the H-tree taps
-spread 26.3 ps at SS, insertion reaches 769.6 ps and skew 243.5 ps. Scan shift passes through all chains of both
-levels, and the four-state check of the netlists fails because `req_ready` stays unknown after reset. The SRAM timing
-rests on the kit's typical-only views, so SRAM paths are estimates.
-
-The top's sign-off needs more memory than the machine has. In run r8 the kernel stopped it at 45 GB, and in r9, with
-105 GB of swap added by hand, the command's own process grew past 130 GB after its power check, with its routing, ir
-and lvs checks still to report. On r10's routed top (r9 repeated) the ir check alone ended in 553 s and the routing
-check alone in 1,125 s, each with the process under 1.7 GB, and lvs alone in 540 s at 8.5 GB at most, so none of
-them alone is what outgrew the machine, and the cause is still open. `make signoff` does not add swap. The top's static drop from the ir check
-alone is 7.17% on VDD and 7.10% on VSS, at the queue SRAMs.
+The top's static drop is 7.16% on VDD and 7.10% on VSS at the queue SRAMs, against its 2% share. Each queue SRAM was
+crossed by one or two narrow M5 straps a rail. The grid now puts four M5 straps a rail over each of them, which
+halved the drop at the SRAMs in a grid trial by OpenROAD's own analysis (8.8% to 4.5%) and is not yet in a full run.
+The top's sign-off process stayed at 6 GB in r11. In r8 and r9, with three times the router's leftovers, it had
+outgrown the machine during DRC.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns | partition -82.0 ps (TNS -3.92 ns, 210 endpoints); top -383.8 ps (TNS -82.5 ns, 765 endpoints), the same in flat timing | partition sign-off run 14, top sign-off r9, flat timing on r9 with run 13 |
-| Hold at every corner | 0 ps | partition -20.1 ps at FF in both modes (71 endpoints in functional mode), -12.2 ps at SS; top -75.1 ps at SS, -97.6 ps flat at the store buffer inputs | same |
-| Load latency, queue empty, no conflict | at most 18 cycles | 14 cycles | bench `workload`, sign-off runs 13 and r9 |
+| Core clock at SS, 5% OCV | 1.0 ns | partition -82.0 ps (TNS -3.92 ns, 210 endpoints); top -239.3 ps (TNS -24.9 ns, 433 endpoints); flat -326.3 ps into the partitions' store data registers | partition sign-off run 15, top sign-off r11, flat timing on r11 with run 15 |
+| Hold at every corner | 0 ps | partition -20.1 ps at FF in both modes (71 endpoints in functional mode), -12.2 ps at SS; top -107.6 ps in shift mode at SS, -83.1 ps at FF, output hold -5.5 ps at FF; flat -146.4 ps at the store buffer's scan inputs | same |
+| Load latency, queue empty, no conflict | at most 18 cycles | 14 cycles | bench `workload`, sign-off runs 15 and r11 |
 | Throughput with no bank conflict | 1 request per cycle | 1.00 cycles per request | bench `workload` |
 | Excess issue cycles over the busiest bank's lines | 0 | 0 | bench `workload` |
-| Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | 99.3% of lines, 97.1% of branches (the partition's RTL alone: 100% and 100%) | `signoff run --only coverage` at the top in CI, commit 5e4bd3b; partition sign-off run 9 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 28 of 30 and 19 of 20, 93.3% and 95.0% in CI at commit 5e4bd3b; partition 28 of 30 and 20 of 20 with its own bench (`runs/mutants.rst`) | mutant runs |
-| Partition utilization | 52% at the start | 49.4% at the start, 53.1% routed | `scripts/check_targets.sh` on run 14 |
-| Spine utilization | 48% at the start | 48.2% at the start, 56.9% routed | `scripts/check_targets.sh` on r9 |
+| Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | 99.3% of lines, 97.1% of branches (the partition's RTL alone: 100% and 100%) | top sign-off r11; partition sign-off run 9 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 28 of 30 and 19 of 20, 93.3% and 95.0%; partition 28 of 30 and 20 of 20 with its own bench (`runs/mutants.rst`) | top sign-off r11, mutant runs |
+| Partition utilization | 52% at the start | 49.4% at the start, 53.1% routed | `scripts/check_targets.sh` on run 15 |
+| Spine utilization | 48% at the start | 48.2% at the start, 55.7% routed | `scripts/check_targets.sh` on r11 |
 | Outline | about 1.3 times as wide as tall | 265.68 x 214.38 um (1.24), partition 126.144 x 81.0 um | floorplans |
 | Channel between partition columns | at most 10 um | 9.07 um | top floorplan |
-| SLVT share | at most 25% a level | partition 14.2%, top 13.7% of cells | `scripts/check_targets.sh` on run 14 and r9 |
-| Hold buffer area | under 10% of cell area a level | partition 7.59% (2,363 cells), top 7.38% (6,052) | `scripts/check_targets.sh` on run 14 and r9 |
-| Static IR drop | 3% (1% partition, 2% top) | partition 0.48% (run 14); top 7.17% (VDD) and 7.10% (VSS) at the queue SRAMs, not in a whole run | partition sign-off run 14; the ir check alone on r10 |
-| H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 26.3 ps apart at SS (21.9 at FF), insertion 769.6 ps at SS, skew 243.5 ps at SS | flat timing on r9 and run 13 |
-| Detailed routing | no violation | partition 259 after nine rounds (run 14); top 58,351 after two rounds (r9, r10) | run records |
-| Global route overflow | 0 | partition 0 (run 14); top 19,343 (r9, r10), 9,547 in trial hb | run records |
-| Sign-off | SIGNOFF PASS at every level | partition FAIL (run 14); top without a verdict (r9, stopped before routing, ir and lvs reported), misses in `signoff/pending` | sign-off runs |
+| SLVT share | at most 25% a level | partition 14.2%, top 14.9% of cells | `scripts/check_targets.sh` on run 15 and r11 |
+| Hold buffer area | under 10% of cell area a level | partition 7.59% (2,363 cells), top 5.03% (2,891) | `scripts/check_targets.sh` on run 15 and r11 |
+| Static IR drop | 3% (1% partition, 2% top) | partition 0.48%; top 7.16% (VDD) and 7.10% (VSS) at the queue SRAMs; sum 7.64% | sign-off runs 15 and r11, `scripts/check_targets.sh` |
+| H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 21.5 ps apart at SS (16.9 at FF), insertion 831.2 ps at SS (499.0 at FF), skew 319.2 ps at SS | flat timing on r11 and run 15 |
+| Detailed routing | no violation | partition 259 after nine rounds (runs 14 and 15); top 23,660 after two rounds (r11) | run records |
+| Global route overflow | 0 | partition 0 (runs 14 and 15), 23 in trial tree-grt; top 8,743 (r11) | run records |
+| Sign-off | SIGNOFF PASS at every level | partition OPEN (run 15); top FAIL on one miss then unlisted, now listed (r11); misses in `signoff/pending` | sign-off runs |
 
 `LINE_ELEMS` is 8: with 4 the partition has 15,563 cells at synthesis against 19,639, further from the planned 26,000.
 
@@ -84,8 +81,12 @@ alone is 7.17% on VDD and 7.10% on VSS, at the queue SRAMs.
 - Two of the partition's surviving mutants change only power (a clock gate's test enable inverted), which no bench
   result can see (`runs/mutants.rst`).
 - The hand-off SDC of both levels sources the sign-off command's `sdc.tcl` for its clock arrival procedures.
-- The top's sign-off needs well over the machine's 47 GB of memory: in r9 its own process passed 130 GB with swap
-  added by hand. The ir, routing and lvs checks run alone stay under 8.5 GB, so the cause is still open.
+- In r8 and r9 the top's sign-off process outgrew the machine (past 130 GB in r9) while DRC ran on 58,351 router
+  leftovers. In r11, with 23,660 leftovers, it stayed at 6 GB, so a dirtier route can bring the growth back. Its
+  cause is not known.
+- The partition's SRAM write data pins take a short path from the lane data registers and a long one from the
+  element offsets through the write select, so hold repair at the pin stops (RSZ-0064) where a buffer would break
+  setup.
 - Repair after routing is not part of the flow yet. In trials on a small routed block the resizer's setup
   repair stopped at RSZ-0074, and both trials of slew and hold repair on the routed partition (run 13, and run 14
   with only the new and resized cells legalized) sent the router over much of the partition again.
@@ -139,7 +140,8 @@ files, the tools, its level's thread count and the stage before it. A stage whos
 so a run that was stopped goes on from the last finished stage, from any checkout of the same files, and a changed
 file reruns its stage and all that follow. The project's own checks always run. They start once the partition's
 sign-off has ended and the top's sign-off has extracted its parasitics, and run beside the rest of the top's
-sign-off. They are also targets of their own:
+sign-off, except the targets check, which reads both levels' static drop from their sign-off reports and runs after
+the top's sign-off. In r11 the whole run took 3 h 46 min on this machine. The checks are also targets of their own:
 
 | Target | Check |
 |---|---|
