@@ -391,5 +391,17 @@ routing demand                  457,650      478,463
 
 Hold repair stops at RSZ-0064 at the write data: each SRAM write data pin is reached both by the short path from
 the lane data registers and by the long path from the element offsets through the write select, and a buffer at the
-pin delays both. The trial was not routed in detail. The 23 overflowed edges are for the detailed router, and the
-next full run takes the partition through it.
+pin delays both.
+
+The trial's global route was then routed in detail at fourteen threads (run 15: eight), bounded at nine rounds as in
+the flow. It ended with more violations than run 15, so the second repair costs routing:
+
+=========== ======= ======= ======= ======= ======= ======= ======= ======= =======
+Round       0       1       2       3       4       5       6       7       8
+=========== ======= ======= ======= ======= ======= ======= ======= ======= =======
+run 15      27,990  14,195  14,043  3,907   1,878   1,012   626     365     259
+tree-grt    32,057  17,457  17,982  5,762   3,007   1,974   1,363   1,123   852
+=========== ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The routed trial was not extracted or signed off, so its timing after routing is not known. Whether the change stays
+is for the next full run's partition, at its fixed eight threads, to show.
