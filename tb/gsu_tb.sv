@@ -734,7 +734,7 @@ module gsu_tb;
       end
     end
 
-    if (watch_on && entry.store && entry.tag == watch_tag) begin
+    if (watch_on && entry.tag == watch_tag) begin
       watch_accepted = entry.accepted;
       watch_data = data_edge;
       watch_result = cycle - 1;
@@ -1511,12 +1511,44 @@ module gsu_tb;
     check_conflicts_register("CONFLICTS after random gathers");
   endtask
 
+  // One request alone in the unit, with its result edge checked exactly. A store's beat is
+  // offered delay edges after the request, which is taken at once because the unit is idle.
+  task automatic idle_edge(input bit store, input logic [255:0] index, input int lines, input int delay);
+    longint expected;
+    int cycles;
+    wait_idle("before an idle request");
+    cycles = stimulus::issue_cycles(16'h0000, index, 16'hffff);
+    if (cycles != lines) fail($sformatf("bench fault: idle request meant to take %0d issue cycles takes %0d", lines, cycles));
+    watch_tag = next_tag;
+    watch_result = -1;
+    watch_on = 1'b1;
+    push(store, 16'h0000, 16'hffff, index, 0, delay);
+    wait_idle("idle request");
+    watch_on = 1'b0;
+
+    expected = watch_accepted + LATENCY - 1 + cycles;
+    if (store && watch_data + BEAT_LATENCY - 1 + cycles > expected) expected = watch_data + BEAT_LATENCY - 1 + cycles;
+    if (store && watch_data - watch_accepted != delay) begin
+      fail($sformatf("bench fault: beat of store tag %02x taken %0d edges after it, meant %0d", watch_tag, watch_data - watch_accepted, delay));
+    end
+    if (watch_result != expected) begin
+      if (store) fail($sformatf("store tag %02x (n %0d) taken idle at edge %0d with its beat at edge %0d has res_valid after edge %0d, expected %0d",
+                                watch_tag, cycles, watch_accepted, watch_data, watch_result, expected));
+      else fail($sformatf("load tag %02x (n %0d) taken idle at edge %0d has res_valid after edge %0d, expected %0d",
+                          watch_tag, cycles, watch_accepted, watch_result, expected));
+    end
+    if (store) note($sformatf("idle store tag %02x, n %0d, taken at edge %0d, beat at edge %0d, res_valid after edge %0d",
+                              watch_tag, cycles, watch_accepted, watch_data, watch_result));
+    else note($sformatf("idle load tag %02x, n %0d, taken at edge %0d, res_valid after edge %0d", watch_tag, cycles, watch_accepted, watch_result));
+  endtask
+
   task automatic test_store_data();
     logic [15:0] base;
     logic [15:0] mask;
     logic [255:0] index;
     int delay;
     int first;
+    int delays [0:5];
     longint expected;
     fill_memory();
 
@@ -1587,6 +1619,25 @@ module gsu_tb;
       push_load(16'h0123, 16'h0001, '0, 0);
     end
     wait_idle("D2 late, read back");
+
+    // Idle stores with one line, and with two lines of bank 0, with the beat on time and late
+    // past the request's own latency, each read back by a load of the same lanes
+    delays[0] = 0;
+    delays[1] = 5;
+    delays[2] = 9;
+    delays[3] = 10;
+    delays[4] = 12;
+    delays[5] = 20;
+    for (int step = 0; step < 6; step++) begin
+      for (int lines = 1; lines <= 2; lines++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lines == 1) index[16 * lane +: 16] = stimulus::make_address(60 + step, step % 4, lane % 8);
+          else index[16 * lane +: 16] = stimulus::make_address(40 + 2 * step + lane % 2, 0, lane / 2);
+        end
+        idle_edge(1'b1, index, lines, delays[step]);
+        idle_edge(1'b0, index, lines, -1);
+      end
+    end
 
     // random mix on a small region, so loads often depend on stores still waiting for data
     gen_limit = 512;
