@@ -198,8 +198,8 @@ partition's added 216 um2 against its outline.
      - low
      - The specification gives 6 + ``n`` cycles after the beat, or 15 + ``n`` after acceptance, for a store that
        waits at the rank stage with the unit otherwise idle.
-     - The specification now gives 6 + ``n`` and 15 + ``n``. The bench tests late beats for ``n`` of 1 only, so the
-       case with ``n`` of 2 is not yet run. Open.
+     - The specification now gives 6 + ``n`` and 15 + ``n``. The bench's ``store_data`` test checks the exact result
+       edge of idle stores with ``n`` of 1 and 2 at beat delays of 0 to 20 cycles, and of the loads that read them.
    * - 25
      - The plan still gives 223 or 224 flops in each of the top's 30 ``clk`` chains, and 49.4% and 48.2% at the start
        in the freeze table. With the new registers the top's chains hold about 263 or 264 flops, and the partition
@@ -264,3 +264,60 @@ faults were found and fixed in the revision.
        after it. In the trial on r11's placement 1,001 of 3,372 input and 27 of 1,051 output port registers stayed
        outside their windows. Hold at the port registers and the west edge's hold cell count are open until the
        full run.
+
+Byte-sliced partition macros
+----------------------------
+
+Partition run 16 routed globally with 1,393 overflowed gcell edges, 1,154 of them on M4 at mid-width, because each
+SRAM held one element and half of every macro's data crossed the partition's middle to the pins of its bits. Each
+macro now holds one byte of every element (plan, Addressing and Partition floorplan). The change was reviewed from
+the requirements and the changed plan alone, with a bench of the partition at 8 and 4 elements a line. It found no
+fault in storage, order, reset or pin timing, and these faults in the documents and the project's tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The partition width moved from 131.004 to 130.896 um (a multiple of 0.432 um, so the top's channel stays
+       9.072 um), and the plan and README still gave the old outline, core and SRAM channel.
+     - medium
+     - The freeze section, the partition and top floorplans and the README give the new outline.
+     - The targets check and the floorplan check on the full run at the new outline.
+   * - 31
+     - The select register has nine write enable flops (eight slot enables and one for all macros), so 594 flops,
+       and the partition 2,798, not 593 and 2,797.
+     - low
+     - The plan's counts are corrected. The chains stay at 350 flops.
+     - Synthesis of the partition: 2,798 flops swapped to scan flops at the floorplan.
+   * - 32
+     - Byte ``m``'s pins do not lie at 16.2m to 16.2(m+1) um: the control pins take 61.6 to 68.8 um between bytes 3
+       and 4, and the read enable, write enable and word address also run the whole width.
+     - low
+     - The plan gives about 15.3 um a byte and lists every signal that runs the whole width. Each macro's pin
+       column lies inside its own byte's pin span.
+     - Pin and macro positions read from the floorplan database of the full run.
+   * - 33
+     - The partition's setting for one tie cell on every constant macro pin gave the write masks as its reason, and
+       no macro pin is constant now.
+     - low
+     - The setting is removed.
+     - The floorplan stage of the full run.
+   * - 34
+     - Every write now enables all eight macros (in a partition bench, 10,432 macro write enables against 7,019
+       for the same 449,216 mask bits). The macro's Liberty charges the write clock's energy on every edge, so no
+       power report shows the change.
+     - low
+     - The plan says so, and the SRAM power figures are marked as estimates.
+     - None: the macro views cannot show it.
+   * - 35
+     - The partition's own bench is built for 8 elements a line only, so the 4-element slots ``{line[7], offset}``
+       have no project test.
+     - low
+     - Listed as a weakness. ``LINE_ELEMS`` stays at 8.
+     - None in the project. The review's own bench passed at 4 elements a line (3,404 cycles).

@@ -134,19 +134,27 @@ module gsu_bank
   assign command_write = cmd_valid_q & cmd_write_q;
   assign command_read = cmd_valid_q & ~cmd_write_q;
 
-  // The macro write enables are registered whole, so the macro pins see no logic after a flop. The
-  // macros take no reset term, so a write already in this register is still done at a reset edge.
+  // Slot s of a macro word is element slot {line group, offset}. The macro write enable and the slot
+  // masks are registered whole, so the macro pins see no logic after a flop. The macros take no reset
+  // term, so a write already in this register is still done at a reset edge.
+  logic [BANK_MACROS-1:0] slot_write;
+  logic                   select_any_write_q;
+
+  for (genvar slot = 0; slot < BANK_MACROS; slot++) begin : g_slot_write
+    assign slot_write[slot] = command_write & element_named[slot % LINE_ELEMS] & group_selected[slot / LINE_ELEMS];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid_q <= 1'b0;
       select_read_q <= 1'b0;
       select_write_q <= '0;
+      select_any_write_q <= 1'b0;
     end else begin
       select_valid_q <= cmd_valid_q;
       select_read_q <= command_read;
-      for (int m = 0; m < BANK_MACROS; m++) begin
-        select_write_q[m] <= command_write & element_named[m % LINE_ELEMS] & group_selected[m / LINE_ELEMS];
-      end
+      select_write_q <= slot_write;
+      select_any_write_q <= |slot_write;
     end
   end
 
@@ -178,18 +186,33 @@ module gsu_bank
   end
 
   // macros
-  logic [BANK_MACROS*ELEM_BITS-1:0] macro_data;
+  // Macro m holds byte m of every element slot, with slot s in word bits 8s to 8s+7. The data
+  // pins are ordered by bit, so each macro then connects only to the pins and logic below it, where
+  // an element to a macro would send half of every macro's data across the partition's middle.
+  localparam int SLICE_BITS = ELEM_BITS / BANK_MACROS;
+
+  logic [BANK_MACROS*ELEM_BITS-1:0] slot_data;
 
   for (genvar m = 0; m < BANK_MACROS; m++) begin : g_macro
+    logic [ELEM_BITS-1:0] write_data;
+    logic [ELEM_BITS-1:0] write_mask;
+    logic [ELEM_BITS-1:0] read_data;
+
+    for (genvar slot = 0; slot < BANK_MACROS; slot++) begin : g_slot
+      assign write_data[slot*SLICE_BITS +: SLICE_BITS] = select_data_q[(slot % LINE_ELEMS)*ELEM_BITS + m*SLICE_BITS +: SLICE_BITS];
+      assign write_mask[slot*SLICE_BITS +: SLICE_BITS] = {SLICE_BITS{select_write_q[slot]}};
+      assign slot_data[slot*ELEM_BITS + m*SLICE_BITS +: SLICE_BITS] = read_data[slot*SLICE_BITS +: SLICE_BITS];
+    end
+
     gsu_sram_128x64 u_sram (
       .clk           (clk),
       .read_enable   (select_read_q),
       .read_address  (select_address_q),
-      .read_data     (macro_data[m*ELEM_BITS +: ELEM_BITS]),
-      .write_enable  (select_write_q[m]),
+      .read_data     (read_data),
+      .write_enable  (select_any_write_q),
       .write_address (select_address_q),
-      .write_data    (select_data_q[(m % LINE_ELEMS)*ELEM_BITS +: ELEM_BITS]),
-      .write_mask    ({ELEM_BITS{1'b1}})
+      .write_data    (write_data),
+      .write_mask    (write_mask)
     );
   end
 
@@ -225,7 +248,7 @@ module gsu_bank
   gsu_bank_scatter u_scatter (
     .lane_read  (lane_read),
     .lane_macro (mem_lane_macro_q),
-    .macro_data (macro_data),
+    .macro_data (slot_data),
     .lane_data  (lane_data)
   );
 
