@@ -21,8 +21,9 @@ Addressing
 
 An element address is ``(req_base + index) mod 4096``. The package parameter ``LINE_ELEMS`` sets the line size. With 8
 elements a line, the low 3 bits are the element offset, the next 2 bits the bank and the top 7 bits the line within
-the bank (128 lines). Macro ``m`` of a bank holds element offset ``m`` at the address given by the line. With 4
-elements a line, a bank has 256 lines, and macro ``{line[7], offset}`` holds the element at address ``line[6:0]``.
+the bank (128 lines). A line is kept in all eight macros of its bank at the address given by the line: macro ``m``
+holds byte ``m`` of every element, and the element at offset ``e`` takes word bits ``8e`` to ``8e+7``. With 4 elements a
+line, a bank has 256 lines, and slot ``{line[7], offset}`` of the word at address ``line[6:0]`` holds the element.
 Consecutive lines go to consecutive banks, so a unit-stride request of 16 elements touches at most three lines, in
 three different banks, when ``LINE_ELEMS`` is 8.
 
@@ -120,21 +121,22 @@ Partition
 
 A command registered at edge 12 passes the write select into the select register at edge 13, writes or reads the SRAMs
 at edge 14, and is answered at edge 15. For a write, each element ``e`` takes the data of the highest lane in
-``cmd_lanes`` whose offset is ``e``, and its macro is written under a full mask if any lane names it. For a read, all
-eight macros are read, and each lane selects its element by its offset at edge 15. The response register loads every
+``cmd_lanes`` whose offset is ``e``. Every macro is written, under a mask that holds the byte of each element that a
+lane names. For a read, all eight macros are read, and each lane selects its element's eight bytes by its offset at edge
+15. The response register loads every
 cycle: data only in lanes that were read, zero elsewhere. ``cmd_wdata`` is taken into its register only when
 ``cmd_valid`` and ``cmd_write`` are high, behind a clock gate.
 
 Run 15 missed setup by 82.0 ps at SS from ``cmd_offset_q`` through the 16-to-1 write select into the SRAM write data,
 while the lane data registers, which reach the same pins through only the AND-OR, missed hold by 20.1 ps at FF. The
 select register takes the select out of the SRAM's cycle. It holds the 512 bits of selected element data (one clock
-gate per element, enabled by a write that names the element), the eight macro write enables with the element and
-group selects already applied, the read enable, the word address, and what the read side needs later (``cmd_lanes``,
+gate per element, enabled by a write that names the element), the eight slot write enables with the element and
+group selects already applied, which drive the macros' write masks, one write enable for all macros, the read enable, the word address, and what the read side needs later (``cmd_lanes``,
 the lane macros and the valid bit). Reads pass it as well, so commands reach the SRAMs in the order in which they were
 sampled, and a read sampled one edge after a write to the same line reads the written word. The SRAM pins are now
 driven straight from flops, so the write data's hold at FF is left to the repair after the clock tree.
 
-The valid bits, the read enable and the macro write enables are reset, the data and address flops are not. At an edge
+The valid bits, the read enable and the write enables are reset, the data and address flops are not. At an edge
 with ``rst_n`` low the command and select registers take nothing, and the response is cleared through the lane selects
 as before. The SRAMs have no reset term, so a write that is in the select register at the first edge with ``rst_n``
 low is still done at that edge, while the write sampled one edge later is dropped.
@@ -214,8 +216,14 @@ of it. Facing the macros to the spine instead would need them turned R90, or 269
 The 2,157 signal pins are ordered by bit, not by lane. For each bit position b, bit b of the 16 lanes of ``cmd_wdata``
 sits next to bit b of the 16 lanes of ``rsp_data``, so the write select and the read scatter of one bit stay local. Cut
 at mid-width, a lane-sliced order would make every lane's data cross to the macros and back, 1,024 to 1,536 wires
-against about 990 free M4 tracks in the 47 um below the macros. With the bit order only the eight elements of each bit
-cross, about 512 wires. The control pins and ``clk`` sit in the middle of the edge (``clk`` on M5 at x = 63.084 um).
+against about 990 free M4 tracks in the 47 um below the macros. With the bit order and one element a macro, the eight
+elements of each bit still crossed, about 512 wires, and run 16's global route ended 1,393 gcell edges over, 1,154 of
+them on M4 at mid-width. Each macro therefore holds one byte of every element, so macro ``m`` serves bits ``8m`` to
+``8m+7``, whose 256 pins take about 15.3 um of edge below it, and no data wire crosses the middle. The control pins
+lie between bytes 3 and 4. Only the lane offsets, the element selects, the slot write enables, the read and write
+enables and the word address run the whole width. Every write enables all eight macros. The macro's Liberty charges
+its write clock's energy on every edge whatever the enable, so no power figure shows this, and SRAM power is an
+estimate. The control pins and ``clk`` sit in the middle of the edge (``clk`` on M5 at x = 63.084 um).
 Pins use every second track of M3 (1,279 pins) and of M5 (878 pins), keep a free track beside each M5 supply strap, and
 average 0.057 um apart. Lane k's pins line up in x in all four copies, because the south copies are mirrored about x.
 
@@ -229,7 +237,7 @@ cells, 1,276 inverters, 3,560 buffers and 16 clock gates. With 4 elements a line
 and its utilization is 50.0% of the core against the starting 52%. The plan's estimate of 3,100 um2 of cells was high,
 because the 512-bit write select and the 1,024-bit scatter map to AND-OR cells of 0.11 to 0.13 um2 each.
 
-The select register adds 593 flops: 512 of element data, eight write enables, the read enable, the valid bit, seven of
+The select register adds 594 flops: 512 of element data, nine write enables, the read enable, the valid bit, seven of
 address, 16 of lanes and 48 of lane macros. A Yosys synthesis (``read_slang``, the kit's RVT cells at TT, no buffering)
 counts them directly:
 
@@ -238,11 +246,11 @@ RTL              Flops     Clock     Cells        Scan
                            gates                  (8 chains)
 ================ ========= ========= ============ ==========================================
 before           2,204     16        13,485       276 flops a chain
-with select      2,797     24        14,472       350 flops a chain, under the limit of 400
+with select      2,798     24        14,472       350 flops a chain, under the limit of 400
 ================ ========= ========= ============ ==========================================
 
 The cell count of this synthesis is lower than the flow's, which buffers and repairs, so only the difference counts.
-The 593 scan flops take about 216 um2, which the resized outline already allows for.
+The 594 scan flops take about 217 um2, which the resized outline already allows for.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -39,11 +39,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank
 
 # floorplan
 # The partitions fill the core's corners, so the die follows from their size (the abstract's, or
-# the planned 131.004 x 77.76 um before there is one), the spine, a 168-site column channel and a
+# the planned 130.896 x 77.76 um before there is one), the spine, a 168-site column channel and a
 # 40-site margin that holds the port pins clear of the straps. The spine has 187 rows, which puts
 # the synthesized top with scan flops and the queue SRAMs at 48% of its area, the die at 1.31 to 1
 # and its area under the 58,000 um2 goal.
-BANK_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(BANK_LEF) 2>/dev/null),131.004 77.76)
+BANK_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(BANK_LEF) 2>/dev/null),130.896 77.76)
 export SPINE_HEIGHT = 50.49
 export COLUMN_CHANNEL = 9.072
 export EDGE_MARGIN = 2.16

@@ -23,10 +23,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: 131.004 x 77.76 um (2,426 sites, 288 rows), core two rows in from every edge, sized in
+# floorplan: 130.896 x 77.76 um (2,424 sites, 288 rows), core two rows in from every edge, sized in
 # the plan for 52% at the start with the write select stage
-export DIE_AREA = 0 0 131.004 77.76
-export CORE_AREA = 0.54 0.54 130.464 77.22
+export DIE_AREA = 0 0 130.896 77.76
+export CORE_AREA = 0.54 0.54 130.356 77.22
 export FOOTPRINT_TCL = flow/gsu_bank/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/lib/scan_swap.tcl
 # The row halo beside the SRAMs is half a channel, so tapcell cuts every row out of the pin
@@ -34,10 +34,6 @@ export POST_FLOORPLAN_TCL = flow/lib/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 7.92
 export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M5
-
-# One tie cell drives every constant macro pin (the write masks). A tie for each of the 512 pins
-# would have to stand beside its pin, inside the SRAM pin channels.
-export SKIP_REPAIR_TIE_FANOUT = 1
 
 # power grid
 export PDN_TCL = flow/gsu_bank/pdn.tcl
@@ -66,6 +62,12 @@ export GSU_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 # The tree builder reads 3_place.odb, so bank.mk copies the repaired placement over it first.
 export PRE_CTS_TCL = flow/gsu_bank/clock.tcl
 export POST_CTS_TCL = flow/lib/post_cts.tcl
+# The gated registers come a clock gate after the rest (277 against 228 ps on average in run 17's
+# tree), so the ungated registers get delay cells up to the gated mean. The command registers aim
+# 15 ps early and the response registers 15 ps late, inside their one-sided windows.
+export GSU_CLOCK_BALANCE_TCL = flow/lib/clock_balance.tcl
+export GSU_CLOCK_INPUTS = cmd_*
+export GSU_CLOCK_OUTPUTS = rsp_*
 export GSU_SDC = flow/gsu_bank/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
