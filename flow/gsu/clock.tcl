@@ -30,9 +30,12 @@ if {[llength $::gsu_partitions] != 4} {
 # spine, and the tree builder balanced their deep subtrees by delaying the ungated registers:
 # the spine's registers sat 594 ps from clk on average at SS and 690 ps at worst, 100 ps after
 # the partitions' registers. Gates of at most 32 registers each and a tree that does not balance
-# the gates' own insertion (CTS_ARGS) brought them to 520 to 600 ps in a trial.
+# the gates' own insertion (CTS_ARGS) brought them to 520 to 600 ps in a trial. The spine's
+# registers of one gate lie along the spine, so a group may span 40 um, which gave 1,022 clones
+# and gated registers at 449 to 521 ps in a tree step on r13's placement, against 448 to 567 ps
+# with groups cut in strips.
 source flow/lib/clone_clock_gates.tcl
-clone_clock_gates 16 ICGx4_ASAP7_75t_R
+clone_clock_gates 16 ICGx4_ASAP7_75t_R 40
 set placement_args {}
 if {[info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
   set placement_args $::env(DETAIL_PLACEMENT_ARGS)

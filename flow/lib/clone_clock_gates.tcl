@@ -1,11 +1,28 @@
 # Clock gate cloning ahead of the tree builder
 
-# Each clock gate whose gated net has more than group_size clock pins is split into clones with
-# the same clock, enable and test enable, one for each group of nearby registers: the registers
-# are cut into vertical strips by x and each strip into groups by y. A clone goes to the centre of
-# its group. Every gate and clone takes the given master, which drives its group without a tree
-# of its own. Legalization follows in the caller.
-proc clone_clock_gates {group_size gate_master} {
+# Each clock gate is split into clones with the same clock, enable and test enable, one for each
+# group of nearby registers. The registers are cut in two across the longer side of their box,
+# at the median, until a group has at most group_size registers and its box is at most max_span
+# um wide and tall together. A clone goes to the centre of its group. Every gate and clone takes
+# the given master, which drives its group without a tree of its own. Legalization follows in the
+# caller. Cutting by strips of x, as before, left groups of r12's spine spread over 43 um at the
+# median and 150 um at worst, and its gated registers came 59 to 98 ps after their gates.
+proc register_groups {members group_size max_span} {
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $members]
+  if {$count == 1 || ($count <= $group_size && $width + $height <= $max_span)} {
+    return [list $members]
+  }
+  set members [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $members]
+  set half [expr {($count + 1) / 2}]
+  return [concat [register_groups [lrange $members 0 [expr {$half - 1}]] $group_size $max_span] \
+    [register_groups [lrange $members $half end] $group_size $max_span]]
+}
+
+proc clone_clock_gates {group_size gate_master {max_span 20}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $gate_master]
   if {$master eq "NULL"} {
@@ -18,6 +35,7 @@ proc clone_clock_gates {group_size gate_master} {
       lappend gates $gate
     }
   }
+  set max_span_dbu [ord::microns_to_dbu $max_span]
   foreach gate $gates {
     $gate swapMaster $master
     set sinks {}
@@ -27,26 +45,8 @@ proc clone_clock_gates {group_size gate_master} {
         lappend sinks [list $x $y $iterm]
       }
     }
-    set count [llength $sinks]
-    if {$count <= $group_size} continue
-
-    # groups
-    set group_count [expr {($count + $group_size - 1) / $group_size}]
-    set strip_count [expr {int(ceil(sqrt($group_count)))}]
-    set strip_size [expr {($count + $strip_count - 1) / $strip_count}]
-    set sinks [lsort -integer -index 0 $sinks]
-    set groups {}
-    for {set strip 0} {$strip < $strip_count} {incr strip} {
-      set members [lrange $sinks [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
-      set members [lsort -integer -index 1 $members]
-      set size [llength $members]
-      if {$size == 0} continue
-      set parts [expr {($size + $group_size - 1) / $group_size}]
-      set part_size [expr {($size + $parts - 1) / $parts}]
-      for {set part 0} {$part < $parts} {incr part} {
-        lappend groups [lrange $members [expr {$part * $part_size}] [expr {($part + 1) * $part_size - 1}]]
-      }
-    }
+    if {[llength $sinks] == 0} continue
+    set groups [register_groups $sinks $group_size $max_span_dbu]
 
     # clones
     set clock [[$gate findITerm CLK] getNet]
@@ -83,6 +83,6 @@ proc clone_clock_gates {group_size gate_master} {
       incr index
     }
   }
-  utl::info FLW 940 "$clones clock gate clones for groups of at most $group_size registers"
+  utl::info FLW 940 "$clones clock gate clones for groups of at most $group_size registers within $max_span um"
 }
 
