@@ -72,7 +72,7 @@ Partition pins                                Edge  Layers                      
                                                     every second track                        the 16 lanes of
                                                                                               ``cmd_wdata`` beside bit
                                                                                               b of ``rsp_data``
-``clk``                                       south M5, x = 63.084 um                         middle of the edge
+``clk``                                       south M5, x = 65.436 um                         middle of the edge
 ``VDD``, ``VSS``                              any   M5 straps 0.12 um wide, a pair every      whole height
                                                     5.4 um (24 a rail)
 ============================================= ===== ========================================= =========================

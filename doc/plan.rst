@@ -202,13 +202,15 @@ no chain, so no chain ends on a synchronizer's first stage.
 Partition floorplan
 -------------------
 
-The partition is 131.004 x 77.76 um (2,426 sites, 288 rows of 0.27 um, an even count so that the mirrored copies keep
-their rails), with the core two rows in from every edge (129.924 x 76.68 um, 9,963 um2). In its own coordinates the spine is to the
+The partition is 130.896 x 77.76 um (2,424 sites, 288 rows of 0.27 um, an even count so that the mirrored copies keep
+their rails), with the core two rows in from every edge (129.816 x 76.68 um, 9,954 um2). The width is a multiple of
+0.432 um, the common pitch of the M3 and M5 pin tracks, so the east copies sit on the top's tracks with the channel
+at 9.072 um. In its own coordinates the spine is to the
 south, and every pin is on the south edge.
 
 The eight SRAMs (8.36 x 33.6 um, every pin on M4 along one long side) stand along the far edge, away from the spine,
 in four pairs. Each pair is an MY macro on the west and an R0 macro on the east, so that their pin sides face a shared
-channel. The pairs repeat every 32.481 um and touch back to back, which leaves 15.761 um for each channel, and the
+channel. The pairs repeat every 32.454 um and touch back to back, which leaves 15.734 um for each channel, and the
 macros' bottom edge is at 43.584 um, on the M4 grid, so the macro pins lie on M4 tracks. Each channel carries about 420
 pins (two macros of 7 + 7 + 64 + 64 + 64 + 4 signals), so it has no rows, and soft blockages keep the placer's cells out
 of it. Facing the macros to the spine instead would need them turned R90, or 269 um of edge.
@@ -223,7 +225,7 @@ them on M4 at mid-width. Each macro therefore holds one byte of every element, s
 lie between bytes 3 and 4. Only the lane offsets, the element selects, the slot write enables, the read and write
 enables and the word address run the whole width. Every write enables all eight macros. The macro's Liberty charges
 its write clock's energy on every edge whatever the enable, so no power figure shows this, and SRAM power is an
-estimate. The control pins and ``clk`` sit in the middle of the edge (``clk`` on M5 at x = 63.084 um).
+estimate. The control pins and ``clk`` sit in the middle of the edge (``clk`` on M5 at x = 65.436 um).
 Pins use every second track of M3 (1,279 pins) and of M5 (878 pins), keep a free track beside each M5 supply strap, and
 average 0.057 um apart. Lane k's pins line up in x in all four copies, because the south copies are mirrored about x.
 
@@ -285,7 +287,7 @@ Hold budgets are 20 ps on inputs and 0 on outputs. The top's quickest path to a 
 Top floorplan
 -------------
 
-The die is 275.4 x 210.33 um, 1.309 times as wide as it is tall. The partitions fill the four corners of the core: two
+The die is 275.184 x 210.33 um, 1.308 times as wide as it is tall. The partitions fill the four corners of the core: two
 partition widths, a column channel of 9.072 um (168 sites, under the 10 um limit) and an edge margin of 2.16 um on
 each side give the width, and two partition heights, the spine and the margins give the height. ``u_bank0`` and
 ``u_bank1`` are placed R0 in the north with their pins on their south edge, and ``u_bank2`` and ``u_bank3`` MX in the
@@ -392,10 +394,10 @@ edge margin at 2.16 um, the die is 1.30 times as wide as tall when the partition
 =========== ======================= ================ =============================
 Level       Die (width x height)    Placeable area   Utilization at the start
 =========== ======================= ================ =============================
-gsu_bank    131.004 x 77.76 um      9,963 um2        51.7% (synthesis and floorplan)
-gsu         275.4 x 210.33 um       13,687 um2       48.4% (by count, 187 spine rows)
+gsu_bank    130.896 x 77.76 um      9,954 um2        52.2% (synthesis and floorplan, run 17)
+gsu         275.184 x 210.33 um     13,676 um2       48.4% (by count, 187 spine rows)
 =========== ======================= ================ =============================
 
-The partition is 2,426 sites wide and 288 rows tall, an even count. The lock's die-area goals (10,300 and 58,000 um2)
-are caps: with 190 spine rows the die would come to 58,148 um2, so the spine has 187 rows, and the dies are 10,187
-and 57,925 um2.
+The partition is 2,424 sites wide and 288 rows tall, an even count. The lock's die-area goals (10,300 and 58,000 um2)
+are caps: with 190 spine rows the die would come to 58,102 um2, so the spine has 187 rows, and the dies are 10,178
+and 57,879 um2.

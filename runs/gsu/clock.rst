@@ -66,3 +66,46 @@ balanced            217.0 to 282.0        235.1 to 244.4       dropped
 
 The partition's insertion stays over the 250 ps budget by about 27 ps at placement. The full run measures both levels
 with extracted parasitics.
+
+Third full run: compact gate groups
+-----------------------------------
+
+The tree step of r13's placement (the early stages of this run, with the gates still cut in strips) put the spine's
+gated registers 59 to 98 ps after their gates, against about 25 ps for an ICGx4 with 16 nearby loads. The groups
+were the cause. Strips of x split a gate's registers by count, so a gate whose registers run along the spine got
+groups 43 um across at the median and 150 um at worst (``g_broadcast[0]``, store buffer lanes 6 to 8). The clones
+now halve the register box across its longer side until a group has at most 16 registers within 20 um (40 um in the
+spine, where a gate's registers lie along it). Moving the gates one level up the tree was tried again on top of
+this and dropped for the same reason as ct3: with 1,574 gate pins on the upper nets the spine's latest register
+went to 700.8 ps.
+
+Trials on the placed databases at the tree step, slow corner, placement parasitics with the clock wires on M5:
+
+====================================== ===================== ============= ============= =========================
+Trial                                  Registers (ps)        Gated mean    Ungated mean  Note
+====================================== ===================== ============= ============= =========================
+top, strips, gates one level up        419.0 to 566.6        493.3         453.6         early stage of the run
+top, 20 um groups, gates one level up  446.1 to 700.8        525.8         467.7         dropped
+top, 40 um groups                      418.0 to 520.6        489.0         445.2         taken
+r13, 40 um groups, balanced            417.3 to 507.5        484.7         444.0         full run, 2,095 hold cells
+partition, strips                      213.0 to 305.6        278.0         226.6         run 17's placement
+partition, strips, gates up            213.0 to 320.2        268.7         235.0         dropped
+partition, 20 um groups, gates up      214.0 to 311.2        264.5         242.8         dropped
+partition, 20 um groups                213.0 to 289.8        277.0         228.2
+partition, 20 um groups, balanced      224.2 to 289.8        276.2         272.4         taken
+run 17, 20 um groups, balanced         219.1 to 286.9        272.4         269.1         full run, 1,594 hold cells
+====================================== ===================== ============= ============= =========================
+
+With compact groups the partition's own balance works where it did not before: the ungated registers are delayed up
+to the gated mean with 132 clock cells, and the two means lie within 4 ps. A few leaf buffers that also drive
+gates still carry early registers (48 drivers more than 10 ps off). The partition's insertion is now about 287 ps at
+placement, 37 ps over the plan's 250 ps budget. Its tap-to-register insertion in the top is read from the
+partition's slow tree view (184.2 to 257.2 ps), which with the clock pins at 232.5 ps gives 416.7 to 489.7 ps, so
+the registers of both levels lie within 417.3 to 507.5 ps at the tree step, 90.2 ps apart, against 416.9 to 564.2 ps
+on the spine alone in r12. The taps are 7.4 ps apart. These are placement figures; the flat timing script on the
+routed levels is the measure.
+
+The top's output port registers stay 11 to 51 ps before the mean (window 0 to +30 ps), because the smallest delay
+cell measured 36 to 46 ps in front of a leaf buffer against the 26 ps that they lack. The input port registers
+lie from 38 ps early to 30 ps late around the mean, and 2,966 of 3,372 are outside their window, most of them
+late and behind gates.
