@@ -16,7 +16,7 @@ Port         Clock     Function
 ``clk``      --        Core clock, 1.0 ns in functional mode, 10 ns in scan shift
 ``rst_n``    async     Core reset, active low, asserted asynchronously, released through a synchronizer
 ``hclk``     --        AHB clock, 2.0 ns, asynchronous to ``clk``, 10 ns in scan shift
-``hresetn``  ``hclk``  AHB reset, active low, synchronous to ``hclk``
+``hresetn``  ``hclk``  AHB reset, active low, synchronous to ``hclk``, free of glitches
 ============ ========= ================================================================================
 
 All timing below is in rising edges of the named clock. Cycle counts on the core ports are in ``clk`` cycles.
@@ -180,15 +180,17 @@ Resets
    element at a time, so each element that it names holds afterwards either its old value or the value that the store
    would have written. A store whose data beat had not been accepted writes nothing. The
    fault record and the conflict counter are cleared in the core, and FAULT and CONFLICTS read zero from the first
-   ``hclk`` edge after the core reset reaches ``hclk`` until the core sends new copies. BOUND keeps its value and is sent
+   ``hclk`` edge after ``rst_n`` falls until the core sends new copies. BOUND keeps its value and is sent
    to the core again, and ``req_ready`` rises only when the core holds it. A BOUND write or a FAULT clear in this time gets an
    ERROR. Reads are answered.
 
 ``hresetn`` alone (AHB reset)
    The registers return to their reset values at the first ``hclk`` edge with ``hresetn`` low. ``hreadyout`` is high and
-   ``hresp`` low while ``hresetn`` is low, and a transfer in progress is abandoned. The core drops its bound, its fault
-   record and its conflict count when the reset reaches it, keeps the requests already accepted, and lowers ``req_ready``
-   until it holds the reset value of BOUND, which is sent again. A transfer that starts at the first edge with
+   ``hresp`` low while ``hresetn`` is low, and a transfer in progress is abandoned. The reset reaches the core at once,
+   because it also clears a synchronizer in ``clk`` without a clock (so a glitch on ``hresetn`` resets the core's ends
+   too). At the first ``clk`` edge with ``hresetn`` low the core drops its bound, its fault record and its conflict count.
+   It keeps the requests already accepted, and lowers ``req_ready`` until it holds the reset value of BOUND, which is
+   sent again. A transfer that starts at the first edge with
    ``hresetn`` high is taken normally. A write to BOUND in that cycle waits for the core, as above.
 
 Outputs during and after a reset

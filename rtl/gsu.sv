@@ -5,7 +5,10 @@ module gsu
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        hclk,
+  // Each domain's reset is also the asynchronous reset of a reset synchronizer in the other domain.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                        hresetn,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                        req_valid,
   output logic                        req_ready,
   input  logic                        req_store,
@@ -44,7 +47,9 @@ module gsu
   localparam int BEAT_COUNT_BITS = $clog2(STORE_ENTRIES + 1);
 
   // core reset
+  /* verilator lint_off SYNCASYNCNET */
   logic core_alive;
+  /* verilator lint_on SYNCASYNCNET */
   logic bank_rst_n;
 
   gsu_reset_sync u_reset_sync (

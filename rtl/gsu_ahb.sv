@@ -1,14 +1,15 @@
 // AHB-Lite slave with the BOUND, FAULT, CONFLICTS and STATUS registers, and the hclk ends of the
-// handshakes with the core. Every edge applies the handshake rules in a fixed order: the reset round,
+// handshakes with the core. Every edge applies the handshake rules in a fixed order: the link state,
 // the snapshot from the core with its bound and clear acknowledges, one bound transfer (a waiting
 // BOUND write or the resend after a reset), one clear transfer, and last a new BOUND write or FAULT
 // clear, taken at the edge that brings its data. Such a write holds hreadyout low until the core
-// acknowledges it, and ends with ERROR at an edge where the core's reset request is seen here.
+// acknowledges it, and ends with ERROR at an edge where the core's reset is seen here.
 module gsu_ahb
   import gsu_pkg::*;
 (
   input  logic                  hclk,
   input  logic                  hresetn,
+  input  logic                  core_rst_n,
   input  logic                  scan_en,
   input  logic                  hsel,
   // Byte lanes are not decoded, and hwdata bits 30 to 17 belong to no register.
@@ -23,14 +24,12 @@ module gsu_ahb
   output logic                  hreadyout,
   output logic [31:0]           hrdata,
   output logic                  hresp,
-  output logic                  ahb_reset_request,
-  output logic                  core_reset_echo,
+  output logic                  core_up,
   output logic                  bound_request,
   output logic [BOUND_BITS-1:0] bound_data,
   output logic                  clear_request,
   output logic                  snapshot_ack,
-  input  logic                  core_reset_request,
-  input  logic                  ahb_reset_echo,
+  input  logic                  ahb_up,
   input  logic                  snapshot_request,
   input  logic                  snapshot_bound_echo,
   input  logic                  snapshot_clear_echo,
@@ -40,13 +39,6 @@ module gsu_ahb
   input  logic [INDEX_BITS-1:0] snapshot_fault_index,
   input  logic [31:0]           snapshot_count
 );
-
-  typedef enum logic [1:0] {
-    PHASE_IDLE,
-    PHASE_REQUEST,
-    PHASE_DROP,
-    PHASE_AGAIN
-  } phase_t;
 
   typedef enum logic [1:0] {
     WRITE_NONE,
@@ -62,50 +54,11 @@ module gsu_ahb
   localparam logic [9:0] OFFSET_CONFLICTS = 10'h002;
   localparam logic [9:0] OFFSET_STATUS = 10'h003;
 
-  // A reset that finds the echo of the previous round still high waits in PHASE_AGAIN, so that the
-  // other side sees the request fall before it rises again. In simulation an unknown state lands in
-  // PHASE_AGAIN as well, which lets the two rounds settle after power-up.
-  function automatic phase_t reset_phase(phase_t phase, logic in_reset, logic echo);
-    if (in_reset) begin
-      if (phase == PHASE_REQUEST || !echo) begin
-        return PHASE_REQUEST;
-      end else begin
-        return PHASE_AGAIN;
-      end
-    end
-    case (phase)
-      PHASE_REQUEST: begin
-        if (echo) begin
-          return PHASE_DROP;
-        end
-      end
-      PHASE_DROP: begin
-        if (!echo) begin
-          return PHASE_IDLE;
-        end
-      end
-      PHASE_AGAIN: begin
-        if (!echo) begin
-          return PHASE_REQUEST;
-        end
-      end
-      default: begin
-      end
-    endcase
-    return phase;
-  endfunction
-
   logic                  snapshot_toggle;
-  logic                  core_reset_seen;
-  logic                  echo_seen;
+  logic                  core_reset_ack;
+  logic                  settled_q;
   logic                  linked;
 
-  // A binary state keeps every power-up value a legal phase, which a one-hot recoding would not.
-  (* fsm_encoding = "none" *)
-  phase_t                phase_q;
-  phase_t                phase_next;
-  logic                  reset_request_q;
-  logic                  core_reset_echo_q;
   logic [BOUND_BITS-1:0] bound_q;
   logic                  bound_load;
   logic                  dirty_q;
@@ -159,8 +112,6 @@ module gsu_ahb
   logic                  copy_clk;
 
   // synchronizers from the core
-  // These flops and the echo flop have no reset. A reset here would look to the other domain like
-  // the end of its own reset round.
   gsu_sync u_snapshot_sync (
     .clk   (hclk),
     .rst_n (1'b1),
@@ -168,25 +119,34 @@ module gsu_ahb
     .q     (snapshot_toggle)
   );
 
-  gsu_sync u_core_reset_sync (
-    .clk   (hclk),
-    .rst_n (1'b1),
-    .d     (core_reset_request),
-    .q     (core_reset_seen)
+  // link to the core
+  // The core's reset reaches hclk through its own reset synchronizer, and ahb_up tells that our
+  // reset has reached the core and been released there. ahb_up enters only at the first flop of the
+  // acknowledge's synchronizer, so the acknowledge rises two edges after ahb_up rises. It is cleared
+  // by hresetn, so after our reset the link waits for a release seen later.
+  gsu_reset_sync u_core_reset_sync (
+    .clk         (hclk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (core_up)
   );
 
-  gsu_sync u_echo_sync (
+  gsu_sync u_core_reset_ack_sync (
     .clk   (hclk),
-    .rst_n (1'b1),
-    .d     (ahb_reset_echo),
-    .q     (echo_seen)
+    .rst_n (hresetn),
+    .d     (ahb_up),
+    .q     (core_reset_ack)
   );
 
-  assign linked = phase_q == PHASE_IDLE && !core_reset_seen;
+  // The link comes up one edge after its conditions, so the snapshot synchronizer has flushed a
+  // toggle that the core dropped in its reset.
+  always_ff @(posedge hclk) begin
+    settled_q <= hresetn && core_up && core_reset_ack;
+  end
+
+  assign linked = core_up && core_reset_ack && settled_q;
 
   // handshake rules of one edge
   always_comb begin
-    phase_next = reset_phase(phase_q, !hresetn, echo_seen);
     bound_load = 1'b0;
     dirty_next = dirty_q;
     bound_request_next = bound_request_q;
@@ -225,7 +185,7 @@ module gsu_ahb
         copy_clear = 1'b1;
 
         // ERROR while the core is in reset, else wait for the link
-        if (core_reset_seen && write_q != WRITE_NONE) begin
+        if (!core_up && write_q != WRITE_NONE) begin
           write_next = WRITE_NONE;
           launched_next = 1'b0;
           refuse = 1'b1;
@@ -289,12 +249,6 @@ module gsu_ahb
   end
 
   // handshake registers
-  always_ff @(posedge hclk) begin
-    phase_q <= phase_next;
-    reset_request_q <= phase_next == PHASE_REQUEST;
-    core_reset_echo_q <= core_reset_seen;
-  end
-
   always_ff @(posedge hclk) begin
     dirty_q <= dirty_next;
     bound_request_q <= bound_request_next;
@@ -410,8 +364,6 @@ module gsu_ahb
                 | ({32{read_status_q}} & 32'(status));
 
   // to the core
-  assign ahb_reset_request = reset_request_q;
-  assign core_reset_echo = core_reset_echo_q;
   assign bound_request = bound_request_q;
   assign bound_data = bound_data_q;
   assign clear_request = clear_request_q;

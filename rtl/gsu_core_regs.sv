@@ -1,6 +1,6 @@
 // This module holds the core ends of the register handshakes: the bound, the fault record, the
 // conflict counter and the snapshot that carries them back to hclk. Every edge applies the
-// handshake rules in a fixed order: the reset round, the record and counter clear for an AHB reset,
+// handshake rules in a fixed order: the link state, the record and counter clear for an AHB reset,
 // the bound and clear transfers from hclk, the fault record, and last a new snapshot when its
 // content has changed and the one before it was acknowledged. The snapshot also carries the echoes
 // that acknowledge the bound and clear transfers.
@@ -9,6 +9,7 @@ module gsu_core_regs
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  hresetn,
   input  logic                  scan_en,
   output logic [BOUND_BITS-1:0] bound,
   output logic                  core_ready,
@@ -17,14 +18,12 @@ module gsu_core_regs
   input  logic [TAG_BITS-1:0]   fault_tag,
   input  logic [INDEX_BITS-1:0] fault_index,
   input  logic                  conflict_inc,
-  input  logic                  ahb_reset_request,
-  input  logic                  core_reset_echo,
+  input  logic                  core_up,
   input  logic                  bound_request,
   input  logic [BOUND_BITS-1:0] bound_data,
   input  logic                  clear_request,
   input  logic                  snapshot_ack,
-  output logic                  core_reset_request,
-  output logic                  ahb_reset_echo,
+  output logic                  ahb_up,
   output logic                  snapshot_request,
   output logic                  snapshot_bound_echo,
   output logic                  snapshot_clear_echo,
@@ -35,59 +34,13 @@ module gsu_core_regs
   output logic [31:0]           snapshot_count
 );
 
-  typedef enum logic [1:0] {
-    PHASE_IDLE,
-    PHASE_REQUEST,
-    PHASE_DROP,
-    PHASE_AGAIN
-  } phase_t;
-
-  // A reset that finds the echo of the previous round still high waits in PHASE_AGAIN, so that the
-  // other side sees the request fall before it rises again. In simulation an unknown state lands in
-  // PHASE_AGAIN as well, which lets the two rounds settle after power-up.
-  function automatic phase_t reset_phase(phase_t phase, logic in_reset, logic echo);
-    if (in_reset) begin
-      if (phase == PHASE_REQUEST || !echo) begin
-        return PHASE_REQUEST;
-      end else begin
-        return PHASE_AGAIN;
-      end
-    end
-    case (phase)
-      PHASE_REQUEST: begin
-        if (echo) begin
-          return PHASE_DROP;
-        end
-      end
-      PHASE_DROP: begin
-        if (!echo) begin
-          return PHASE_IDLE;
-        end
-      end
-      PHASE_AGAIN: begin
-        if (!echo) begin
-          return PHASE_REQUEST;
-        end
-      end
-      default: begin
-      end
-    endcase
-    return phase;
-  endfunction
-
-  logic                  ahb_reset_seen;
-  logic                  echo_seen;
+  logic                  ahb_reset_ack;
+  logic                  settled_q;
   logic                  bound_toggle;
   logic                  clear_toggle;
   logic                  ack_toggle;
   logic                  linked;
 
-  // A binary state keeps every power-up value a legal phase, which a one-hot recoding would not.
-  (* fsm_encoding = "none" *)
-  phase_t                phase_q;
-  phase_t                phase_next;
-  logic                  reset_request_q;
-  logic                  ahb_reset_echo_q;
   logic                  ready_q;
   logic                  ready_next;
   logic [BOUND_BITS-1:0] bound_q;
@@ -130,8 +83,6 @@ module gsu_core_regs
   logic                  snapshot_clk;
 
   // synchronizers from hclk
-  // These flops and the echo flop have no reset. A reset here would look to the other domain like
-  // the end of its own reset round.
   gsu_sync u_bound_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -153,25 +104,33 @@ module gsu_core_regs
     .q     (ack_toggle)
   );
 
-  gsu_sync u_ahb_reset_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (ahb_reset_request),
-    .q     (ahb_reset_seen)
+  // link to hclk
+  // hresetn is asserted here at once through its own reset synchronizer, and core_up tells that our
+  // reset has reached hclk and been released there. core_up enters only at the first flop of the
+  // acknowledge's synchronizer, which our own reset clears. It falls only with our reset.
+  gsu_reset_sync u_ahb_reset_sync (
+    .clk         (clk),
+    .async_rst_n (hresetn),
+    .sync_rst_n  (ahb_up)
   );
 
-  gsu_sync u_echo_sync (
+  gsu_sync u_ahb_reset_ack_sync (
     .clk   (clk),
-    .rst_n (1'b1),
-    .d     (core_reset_echo),
-    .q     (echo_seen)
+    .rst_n (rst_n),
+    .d     (core_up),
+    .q     (ahb_reset_ack)
   );
 
-  assign linked = rst_n && phase_q == PHASE_IDLE && !ahb_reset_seen;
+  // The link comes up one edge after its conditions, so the toggle synchronizers have flushed the
+  // values that hclk dropped in its reset.
+  always_ff @(posedge clk) begin
+    settled_q <= rst_n && ahb_up && ahb_reset_ack;
+  end
+
+  assign linked = rst_n && ahb_up && ahb_reset_ack && settled_q;
 
   // handshake rules of one edge
   always_comb begin
-    phase_next = reset_phase(phase_q, !rst_n, echo_seen);
     ready_next = ready_q;
     bound_load = 1'b0;
     bound_seen_next = bound_seen_q;
@@ -191,7 +150,7 @@ module gsu_core_regs
       count_clear = 1'b1;
     end else begin
       // an AHB reset drops the record and the count when it arrives
-      if (ahb_reset_seen) begin
+      if (!ahb_up) begin
         cleared = 1'b1;
         count_clear = 1'b1;
       end
@@ -235,12 +194,6 @@ module gsu_core_regs
                   || snapshot_count_q != count_next);
 
   // handshake registers
-  always_ff @(posedge clk) begin
-    phase_q <= phase_next;
-    reset_request_q <= phase_next == PHASE_REQUEST;
-    ahb_reset_echo_q <= ahb_reset_seen;
-  end
-
   always_ff @(posedge clk) begin
     ready_q <= ready_next;
     bound_seen_q <= bound_seen_next;
@@ -312,8 +265,6 @@ module gsu_core_regs
   assign bound = bound_q;
   assign core_ready = ready_q;
 
-  assign core_reset_request = reset_request_q;
-  assign ahb_reset_echo = ahb_reset_echo_q;
   assign snapshot_request = snapshot_request_q;
   assign snapshot_bound_echo = snapshot_bound_echo_q;
   assign snapshot_clear_echo = snapshot_clear_echo_q;

@@ -27,16 +27,14 @@ module gsu_regs
 );
 
   // hclk to clk
-  logic                  ahb_reset_request;
-  logic                  core_reset_echo;
+  logic                  core_up;
   logic                  bound_request;
   logic [BOUND_BITS-1:0] bound_data;
   logic                  clear_request;
   logic                  snapshot_ack;
 
   // clk to hclk
-  logic                  core_reset_request;
-  logic                  ahb_reset_echo;
+  logic                  ahb_up;
   logic                  snapshot_request;
   logic                  snapshot_bound_echo;
   logic                  snapshot_clear_echo;
@@ -49,6 +47,7 @@ module gsu_regs
   gsu_ahb u_ahb (
     .hclk                 (hclk),
     .hresetn              (hresetn),
+    .core_rst_n           (rst_n),
     .scan_en              (scan_en),
     .hsel                 (hsel),
     .haddr                (haddr),
@@ -60,14 +59,12 @@ module gsu_regs
     .hreadyout            (hreadyout),
     .hrdata               (hrdata),
     .hresp                (hresp),
-    .ahb_reset_request    (ahb_reset_request),
-    .core_reset_echo      (core_reset_echo),
+    .core_up              (core_up),
     .bound_request        (bound_request),
     .bound_data           (bound_data),
     .clear_request        (clear_request),
     .snapshot_ack         (snapshot_ack),
-    .core_reset_request   (core_reset_request),
-    .ahb_reset_echo       (ahb_reset_echo),
+    .ahb_up               (ahb_up),
     .snapshot_request     (snapshot_request),
     .snapshot_bound_echo  (snapshot_bound_echo),
     .snapshot_clear_echo  (snapshot_clear_echo),
@@ -81,6 +78,7 @@ module gsu_regs
   gsu_core_regs u_core (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .hresetn              (hresetn),
     .scan_en              (scan_en),
     .bound                (bound),
     .core_ready           (core_ready),
@@ -89,14 +87,12 @@ module gsu_regs
     .fault_tag            (fault_tag),
     .fault_index          (fault_index),
     .conflict_inc         (conflict_inc),
-    .ahb_reset_request    (ahb_reset_request),
-    .core_reset_echo      (core_reset_echo),
+    .core_up              (core_up),
     .bound_request        (bound_request),
     .bound_data           (bound_data),
     .clear_request        (clear_request),
     .snapshot_ack         (snapshot_ack),
-    .core_reset_request   (core_reset_request),
-    .ahb_reset_echo       (ahb_reset_echo),
+    .ahb_up               (ahb_up),
     .snapshot_request     (snapshot_request),
     .snapshot_bound_echo  (snapshot_bound_echo),
     .snapshot_clear_echo  (snapshot_clear_echo),

@@ -7,7 +7,7 @@ module gsu_reset_sync (
 
   logic meta_q;
 
-  // The one asynchronous reset of the design. Assertion must not wait for a clock, and its two flops
+  // The design's only asynchronous reset. Assertion must not wait for a clock, and its two flops
   // stay out of the scan chains because no ASAP7 scan flop has an asynchronous reset.
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin

@@ -3,8 +3,9 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
-build=/var/cache/gsu-build/model
+build=${MODEL_DIR:-/var/cache/gsu-build/model}
 limit=300
+threads=${MODEL_THREADS:-4}
 
 for tool in rumur cc timeout; do
   if ! command -v "$tool" > /dev/null; then
@@ -16,9 +17,15 @@ done
 mkdir -p "$build"
 failed=0
 
-for model in handshake issue; do
-  rumur --threads 4 --deadlock-detection off --colour off \
-    --output "$build/$model.c" "$root/model/murphi/$model.m"
+# The handshake model runs once for each data path and once with both, by rewriting its run constants.
+sed -e 's/^  FAULTS: .*/  FAULTS: 0;/' "$root/model/murphi/handshake.m" > "$build/handshake_no_faults.m"
+sed -e 's/^  BOUND_WRITES: .*/  BOUND_WRITES: 0;/' "$root/model/murphi/handshake.m" > "$build/handshake_no_writes.m"
+cp "$root/model/murphi/handshake.m" "$build/handshake.m"
+cp "$root/model/murphi/issue.m" "$build/issue.m"
+
+for model in handshake_no_faults handshake_no_writes handshake issue; do
+  rumur --threads "$threads" --deadlock-detection off --colour off \
+    --output "$build/$model.c" "$build/$model.m"
   cc -O2 -mcx16 -o "$build/$model" "$build/$model.c" -lpthread
 
   # a run past the limit counts as a failure, the model must then be cut down

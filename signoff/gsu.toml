@@ -54,11 +54,30 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode the core reset still reaches only its synchronizer"
 
+# Each domain's reset is the asynchronous reset of a gsu_reset_sync in the other domain. hresetn is
+# otherwise a synchronous input of hclk.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_regs.u_core.u_ahb_reset_sync*"]
+reason = "the AHB reset is asserted in clk at once and released through gsu_reset_sync u_ahb_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.sync_rst_n"]
+to = ["u_regs.u_ahb.u_core_reset_sync*"]
+reason = "the core's synchronized reset is asserted in hclk at once and released through gsu_reset_sync u_core_reset_sync"
+
 # register handshakes between hclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_ahb.ahb_reset_request", "u_regs.u_ahb.bound_request", "u_regs.u_ahb.clear_request", "u_regs.u_ahb.core_reset_echo", "u_regs.u_ahb.snapshot_ack", "u_regs.u_core.ahb_reset_echo", "u_regs.u_core.core_reset_request", "u_regs.u_core.snapshot_request"]
+from = ["u_regs.u_ahb.bound_request", "u_regs.u_ahb.clear_request", "u_regs.u_ahb.snapshot_ack", "u_regs.u_core.snapshot_request"]
 reason = "toggle requests and acknowledges, each through a gsu_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.u_core_reset_sync.sync_rst_n", "u_regs.u_core.u_ahb_reset_sync.sync_rst_n"]
+reason = "each reset synchronizer's output enters the other domain only at the first flop of a gsu_sync two-flop synchronizer (u_regs.u_core.u_ahb_reset_ack_sync, u_regs.u_ahb.u_core_reset_ack_sync)"
 
 [[crossing]]
 scheme = "qualified"

@@ -4,10 +4,21 @@ const
   BOUND_RESET: 0;
   MAX_VALUE: 1;
 
+  -- run selection, rewritten by scripts/run_models.sh
+  FAULTS: 1;
+  BOUND_WRITES: 1;
+
+  -- 0 lets a reset start only while both sides are linked
+  OVERLAP: 1;
+
+  -- ACK_STAGES 1 links on the first flop of the acknowledge's synchronizer, and RELEASE_WAIT 0 leaves
+  -- the one-edge hold out, to show that the checks catch both
+  ACK_STAGES: 2;
+  RELEASE_WAIT: 1;
+
 type
   value_t: 0..MAX_VALUE;
   write_t: enum { W_NONE, W_BOUND, W_CLEAR };
-  phase_t: enum { P_IDLE, P_REQ, P_DROP, P_AGAIN };
 
   -- two-flop synchronizer in the receiving domain
   sync_t: record
@@ -29,11 +40,14 @@ type
 
 var
   -- hclk domain
+  h_rstn: boolean;
+  h_rstn_moved: boolean;
+  h_core_meta: boolean;
+  h_core_up: boolean;
+  h_s_reset_ack: sync_t;
+  h_settled: boolean;
   h_bound: value_t;
   h_dirty: boolean;
-  h_phase: phase_t;
-  h_rst: boolean;
-  h_echo_c: boolean;
   h_b_req: boolean;
   h_b_data: value_t;
   h_b_ack: boolean;
@@ -45,16 +59,15 @@ var
   h_wvalue: value_t;
   h_wlaunched: boolean;
   h_s_snap: sync_t;
-  h_s_crst: sync_t;
-  h_s_cecho: sync_t;
 
   -- clk domain
   c_rst_n: boolean;
   c_r1: boolean;
   c_r2: boolean;
-  c_phase: phase_t;
-  c_rst: boolean;
-  c_echo_h: boolean;
+  c_ahb_meta: boolean;
+  c_ahb_up: boolean;
+  c_s_reset_ack: sync_t;
+  c_settled: boolean;
   c_ready: boolean;
   c_bound: value_t;
   c_b_seen: boolean;
@@ -66,8 +79,10 @@ var
   c_s_breq: sync_t;
   c_s_clr: sync_t;
   c_s_sack: sync_t;
-  c_s_hrst: sync_t;
-  c_s_hecho: sync_t;
+
+  -- reset levels changed since the receiving edge before
+  alive_recent: boolean;
+  hresetn_recent: boolean;
 
   -- held data changed since the receiving edge before
   h_b_data_recent: boolean;
@@ -114,40 +129,41 @@ begin
   end;
 end;
 
--- four-phase reset request against its echo
-function ResetPhase(phase: phase_t; in_reset: boolean; echo: boolean): phase_t;
+-- The acknowledge synchronizes the other side's reset synchronizer output, which falls only together
+-- with our own reset, and our own reset clears both of its flops.
+function Acknowledge(sync: sync_t): boolean;
+begin
+  if ACK_STAGES = 1 then
+    return sync.f1;
+  else
+    return sync.f2;
+  end;
+end;
+
+procedure SampleAcknowledge(var sync: sync_t; source: boolean; meta: boolean; in_reset: boolean);
 begin
   if in_reset then
-    if phase = P_REQ | !echo then
-      return P_REQ;
-    end;
-    return P_AGAIN;
+    sync.f1 := false;
+    sync.f2 := false;
+    sync.recent := false;
+  else
+    Sample(sync, source, meta);
   end;
-  switch phase
-  case P_REQ:
-    if echo then
-      return P_DROP;
-    end;
-  case P_DROP:
-    if !echo then
-      return P_IDLE;
-    end;
-  case P_AGAIN:
-    if !echo then
-      return P_REQ;
-    end;
-  end;
-  return phase;
 end;
 
 function HostLinked(): boolean;
 begin
-  return h_phase = P_IDLE & !h_s_crst.f2;
+  return h_core_up & Acknowledge(h_s_reset_ack) & (h_settled | RELEASE_WAIT = 0);
 end;
 
 function CoreLinked(): boolean;
 begin
-  return c_r2 & c_phase = P_IDLE & !c_s_hrst.f2;
+  return c_r2 & c_ahb_up & Acknowledge(c_s_reset_ack) & (c_settled | RELEASE_WAIT = 0);
+end;
+
+function ResetAllowed(): boolean;
+begin
+  return OVERLAP = 1 | (HostLinked() & CoreLinked());
 end;
 
 procedure ClearHostEnds();
@@ -187,47 +203,45 @@ end;
 
 -- hclk edge
 -- action 0 is idle, 1 starts a FAULT clear, 2 and up a BOUND write of action - 2
-ruleset ahb_reset: boolean; action: 0..MAX_VALUE + 2; m_snap: boolean; m_crst: boolean; m_cecho: boolean do
+ruleset action: 0..MAX_VALUE + 2; m_snap: boolean; m_core: boolean; m_ack: boolean do
 rule "hclk edge"
   (m_snap -> h_s_snap.recent) &
-  (m_crst -> h_s_crst.recent) &
-  (m_cecho -> h_s_cecho.recent) &
-  (action != 0 -> (h_write = W_NONE & !ahb_reset))
+  (m_core -> alive_recent) &
+  (m_ack -> (h_s_reset_ack.recent & h_rstn)) &
+  (action != 0 -> (h_write = W_NONE & h_rstn)) &
+  (action = 1 -> FAULTS = 1) &
+  (action >= 2 -> BOUND_WRITES = 1)
 ==>
 var
-  core_reset_seen: boolean;
-  echo_seen: boolean;
+  in_reset: boolean;
+  core_up: boolean;
   snap_toggle: boolean;
   linked: boolean;
   bound_busy: boolean;
   clear_busy: boolean;
 begin
-  core_reset_seen := h_s_crst.f2;
-  echo_seen := h_s_cecho.f2;
+  in_reset := !h_rstn;
+  core_up := h_core_up;
   snap_toggle := h_s_snap.f2;
   linked := HostLinked();
 
-  h_phase := ResetPhase(h_phase, ahb_reset, echo_seen);
-  Drive(h_rst, c_s_hrst, h_phase = P_REQ);
-
-  -- The echo has no reset term. A reset here would fake the end of the other side's round.
-  Drive(h_echo_c, c_s_hecho, core_reset_seen);
-
-  if ahb_reset then
+  if in_reset then
     ClearHostEnds();
     h_bound := BOUND_RESET;
     EndWrite();
-    owes_reset := false;
+    if !core_up then
+      owes_reset := false;
+    end;
   else
 
     if !linked then
       ClearHostEnds();
-      if core_reset_seen & c_rst then
+      if !core_up then
         owes_reset := false;
       end;
 
       -- ERROR while the core is in reset, otherwise wait for the link
-      if core_reset_seen & h_write != W_NONE then
+      if !core_up & h_write != W_NONE then
         EndWrite();
       else
         h_wlaunched := false;
@@ -289,28 +303,37 @@ begin
     end;
   end;
 
+  -- release wait, acknowledge synchronizer and core reset synchronizer
+  h_settled := h_rstn & h_core_up & Acknowledge(h_s_reset_ack);
+  SampleAcknowledge(h_s_reset_ack, c_ahb_up, m_ack, in_reset);
+  Drive(h_core_up, c_s_reset_ack, h_core_meta);
+  if alive_recent then
+    h_core_meta := m_core;
+  else
+    h_core_meta := c_r2;
+  end;
+  alive_recent := false;
+
+  h_rstn_moved := false;
   Sample(h_s_snap, c_snap_req, m_snap);
-  Sample(h_s_crst, c_rst, m_crst);
-  Sample(h_s_cecho, c_echo_h, m_cecho);
   c_snap_recent := false;
 end;
 end;
 
 -- clk edge
 -- a faulting request at the check stage
-ruleset fault: boolean; m_breq: boolean; m_clr: boolean; m_sack: boolean; m_hrst: boolean; m_hecho: boolean do
+ruleset fault: boolean; m_breq: boolean; m_clr: boolean; m_sack: boolean; m_ahb: boolean; m_ack: boolean do
 rule "clk edge"
   (m_breq -> c_s_breq.recent) &
   (m_clr -> c_s_clr.recent) &
   (m_sack -> c_s_sack.recent) &
-  (m_hrst -> c_s_hrst.recent) &
-  (m_hecho -> c_s_hecho.recent) &
-  (fault -> c_r2)
+  (m_ahb -> hresetn_recent) &
+  (m_ack -> (c_s_reset_ack.recent & c_r2)) &
+  (fault -> (c_r2 & FAULTS = 1))
 ==>
 var
   core_reset: boolean;
-  ahb_reset_seen: boolean;
-  echo_seen: boolean;
+  ahb_up: boolean;
   bound_toggle: boolean;
   clear_toggle: boolean;
   ack_toggle: boolean;
@@ -318,21 +341,11 @@ var
   cleared: boolean;
 begin
   core_reset := !c_r2;
-  ahb_reset_seen := c_s_hrst.f2;
-  echo_seen := c_s_hecho.f2;
+  ahb_up := c_ahb_up;
   bound_toggle := c_s_breq.f2;
   clear_toggle := c_s_clr.f2;
   ack_toggle := c_s_sack.f2;
   linked := CoreLinked();
-
-  -- reset release synchronizer
-  c_r2 := c_r1;
-  c_r1 := c_rst_n;
-
-  c_phase := ResetPhase(c_phase, core_reset, echo_seen);
-  Drive(c_rst, h_s_crst, c_phase = P_REQ);
-
-  Drive(c_echo_h, h_s_cecho, ahb_reset_seen);
 
   if core_reset then
     ClearCoreEnds();
@@ -343,7 +356,7 @@ begin
 
     -- the AHB reset drops the record when it arrives
     cleared := false;
-    if ahb_reset_seen then
+    if !ahb_up then
       MarkStale();
       ClearFault(c_fault);
       cleared := true;
@@ -387,23 +400,42 @@ begin
     end;
   end;
 
+  -- release wait, acknowledge synchronizer and both reset synchronizers
+  c_settled := c_r2 & c_ahb_up & Acknowledge(c_s_reset_ack);
+  SampleAcknowledge(c_s_reset_ack, h_core_up, m_ack, core_reset);
+  Drive(c_ahb_up, h_s_reset_ack, c_ahb_meta);
+  if hresetn_recent then
+    c_ahb_meta := m_ahb;
+  else
+    c_ahb_meta := h_rstn;
+  end;
+  hresetn_recent := false;
+
+  if !c_r2 & c_r1 then
+    alive_recent := true;
+  end;
+  c_r2 := c_r1;
+  c_r1 := c_rst_n;
+
   Sample(c_s_breq, h_b_req, m_breq);
   Sample(c_s_clr, h_clr_req, m_clr);
   Sample(c_s_sack, h_snap_seen, m_sack);
-  Sample(c_s_hrst, h_rst, m_hrst);
-  Sample(c_s_hecho, h_echo_c, m_hecho);
   h_b_data_recent := false;
 end;
 end;
 
--- rst_n is asserted asynchronously and clears the release synchronizer
+-- rst_n is asserted asynchronously and clears the core's release synchronizer, and through it the
+-- core reset synchronizer in hclk
 rule "rst_n falls"
-  c_rst_n
+  c_rst_n & ResetAllowed()
 ==>
 begin
   c_rst_n := false;
   c_r1 := false;
   c_r2 := false;
+  alive_recent := false;
+  h_core_meta := false;
+  Drive(h_core_up, c_s_reset_ack, false);
 end;
 
 rule "rst_n rises"
@@ -413,14 +445,38 @@ begin
   c_rst_n := true;
 end;
 
+-- hresetn changes once at most between hclk edges, and its fall clears the AHB reset synchronizer
+-- in clk at once
+rule "hresetn falls"
+  h_rstn & !h_rstn_moved & ResetAllowed()
+==>
+begin
+  h_rstn := false;
+  h_rstn_moved := true;
+  hresetn_recent := false;
+  c_ahb_meta := false;
+  Drive(c_ahb_up, h_s_reset_ack, false);
+end;
+
+rule "hresetn rises"
+  !h_rstn & !h_rstn_moved
+==>
+begin
+  h_rstn := true;
+  h_rstn_moved := true;
+  hresetn_recent := true;
+end;
+
 -- power-up with both resets asserted
 startstate
 begin
+  h_rstn := false;
+  h_rstn_moved := true;
+  h_core_meta := false;
+  h_core_up := false;
+  h_settled := false;
   h_bound := BOUND_RESET;
   h_dirty := true;
-  h_phase := P_REQ;
-  h_rst := true;
-  h_echo_c := false;
   h_b_req := false;
   h_b_data := BOUND_RESET;
   h_b_ack := false;
@@ -435,9 +491,9 @@ begin
   c_rst_n := false;
   c_r1 := false;
   c_r2 := false;
-  c_phase := P_REQ;
-  c_rst := true;
-  c_echo_h := false;
+  c_ahb_meta := false;
+  c_ahb_up := false;
+  c_settled := false;
   c_ready := false;
   undefine c_bound;
   c_b_seen := false;
@@ -452,12 +508,6 @@ begin
   h_s_snap.f1 := false;
   h_s_snap.f2 := false;
   h_s_snap.recent := false;
-  h_s_crst.f1 := false;
-  h_s_crst.f2 := false;
-  h_s_crst.recent := true;
-  h_s_cecho.f1 := false;
-  h_s_cecho.f2 := false;
-  h_s_cecho.recent := false;
   c_s_breq.f1 := false;
   c_s_breq.f2 := false;
   c_s_breq.recent := false;
@@ -467,13 +517,15 @@ begin
   c_s_sack.f1 := false;
   c_s_sack.f2 := false;
   c_s_sack.recent := false;
-  c_s_hrst.f1 := false;
-  c_s_hrst.f2 := false;
-  c_s_hrst.recent := true;
-  c_s_hecho.f1 := false;
-  c_s_hecho.f2 := false;
-  c_s_hecho.recent := false;
+  h_s_reset_ack.f1 := false;
+  h_s_reset_ack.f2 := false;
+  h_s_reset_ack.recent := false;
+  c_s_reset_ack.f1 := false;
+  c_s_reset_ack.f2 := false;
+  c_s_reset_ack.recent := false;
 
+  alive_recent := false;
+  hresetn_recent := false;
   h_b_data_recent := false;
   c_snap_recent := false;
   owes_reset := false;
@@ -486,8 +538,10 @@ invariant "a ready core holds the bound that BOUND shows"
 invariant "STATUS[0] means the core holds BOUND"
   (HostLinked() & !h_dirty & h_b_req = h_b_ack & CoreLinked()) -> (c_ready & c_bound = h_bound);
 
+-- hresetn reaches the core before the hclk edge that clears the copy, and while it is low FAULT
+-- cannot be read
 invariant "FAULT never shows a record from before a completed clear or a reset"
-  (h_copy.valid & h_copy.stale) -> (h_write = W_CLEAR | owes_reset);
+  (h_copy.valid & h_copy.stale) -> (h_write = W_CLEAR | owes_reset | !h_rstn);
 
 liveness "every AHB write ends"
   h_write = W_NONE;

@@ -100,3 +100,97 @@ plan, and a layout before the netlist check can read it, so it is not in the des
 
 The check stays in ``signoff/pending`` under ``xcheck_netlist``. Any binary power-up state of the loop flops settles
 in simulation, which the four-state check does not try.
+
+Attempt 3 integrated
+--------------------
+
+A6 is now in the RTL. Each reset is the asynchronous reset of a ``gsu_reset_sync`` in the other domain
+(``u_regs.u_core.u_ahb_reset_sync`` on ``hresetn``, ``u_regs.u_ahb.u_core_reset_sync`` on the core's synchronized
+reset). Each side passes the other side's synchronizer output (``ahb_up``, ``core_up``) through a ``gsu_sync`` of its
+own, the acknowledge (``core_reset_ack`` in ``hclk``, ``ahb_reset_ack`` in ``clk``), which only its own reset clears. A
+side links one edge after it is out of reset, the other reset is released and its acknowledge is high. The request,
+echo and phase flops of both rounds are gone, so the link has ten flops, all with a reset: four with an asynchronous
+reset in the two reset synchronizers, four in the acknowledges and two that hold the link for one edge.
+
+The first integration fed the synchronizer output to the synchronous reset of both acknowledge flops, with the input
+tied high. The second flop then sampled the other domain through its reset term and drove ``linked`` in the same
+cycle, so a metastable value could reach logic. The sign-off crossing check rejects that structure on a synthesized
+netlist::
+
+   fail synchroniser/u_regs.u_ahb.u_core_reset_sync.sync_rst_n: u_regs.u_ahb.u_core_reset_sync.sync_rst_n to
+   u_regs.u_core.u_ahb_reset_ack_sync.q: stage 1 of 2 (u_regs.u_core.u_ahb_reset_ack_sync.q) must feed one
+   flip-flop of its own clock and nothing else, and feeds u_regs.u_core.bound_seen_q, u_regs.u_core.clear_seen_q,
+   u_regs.u_core.core_ready and 66 more
+
+Now the other domain enters only at the acknowledge's first flop. Its output falls only when the receiving side's own
+reset is asserted, and that reset clears the acknowledge at the same edge, so the link keeps its timing. The model
+follows the RTL flop for flop. ``hresetn`` reaches the core before the ``hclk`` edge that clears the FAULT copy, so the
+FAULT invariant allows a stale copy while ``hresetn`` is still low, when it cannot be read. Resets may start at any
+time, also together. The runs with liveness are those of ``make model``. Both models reach the same states, and the new
+one fires fewer rules because only one flop of each acknowledge may settle either way. Times were taken with three
+threads on a shared machine.
+
+=================================== ============ ===================== ==================== ==========
+Run                                 States       Reset term            First flop           Result
+=================================== ============ ===================== ==================== ==========
+no faults, invariants               164,744      888,302 rules, 2.5 s  836,290 rules, 1.5 s no error
+no BOUND writes, invariants         582,213      4,171,984, 9.8 s      3,795,592, 5.7 s     no error
+both paths, invariants              3,149,206    22,659,234, 54 s      20,666,698, 34 s     no error
+no faults, with liveness            164,744      9 s                   7 s                  no error
+no BOUND writes, with liveness      582,213      38 s                  26 s                 no error
+both paths, with liveness           3,149,206    234 s                 148 s                no error
+no faults, overlap cut              34,843       0.5 s                 0.3 s                no error
+no BOUND writes, overlap cut        79,153       1.3 s                 0.9 s                no error
+=================================== ============ ===================== ==================== ==========
+
+The broken variants still fail. An acknowledge taken from its first flop alone (``ACK_STAGES`` 1) failed the FAULT
+invariant after 57,164 states, where the earlier acknowledge without its delay flop had failed "snapshot taken that
+the core does not offer" after 60,603. A link without its one-edge hold (``RELEASE_WAIT`` 0) failed the FAULT invariant
+after 16,018 states (13,807 before). Both traces end after a one-cycle ``hresetn`` pulse that follows a fault. An
+acknowledge synchronizer without any reset passes the invariants of both paths (4,817,798 states, 52 s), so its reset is
+there for the gates' known state and not for the protocol.
+
+On the RTL the design and bench groups pass for both levels (14 of 14 and 15 of 15 for ``gsu``, 14 of 14 and 14 of 14
+for ``gsu_bank``), and ``scripts/xcheck.sh rtl`` passes with no unknown control output after either power-up order
+(3,642 and 3,654 ``clk`` samples of ``req_ready``). ``hresetn`` is an asynchronous reset into ``clk`` as well, so both
+modes bound it with ``set_max_delay 1000`` into ``clk`` registers, without a hold check.
+
+A top synthesis (``make top-synth-again`` on views of the partition's clock tree database, 84 s) gave the netlist for
+three checks. Sign-off reads crossings only from the final database, so the crossing group ran on a copy of the
+configuration that names ``1_synth.odb`` instead. Its crossing entries name registers, because the nets ``core_up``,
+``ahb_up`` and ``core_rst_n`` keep no name of their own in the netlist. With that, 12 of 13 items pass, and each link
+crossing enters a first flop:
+
+============================================== ============================================== ============
+From                                           To                                             Entry
+============================================== ============================================== ============
+``hresetn``                                    ``u_regs.u_core.u_ahb_reset_sync``, both flops reset
+``u_reset_sync.sync_rst_n``                    ``u_regs.u_ahb.u_core_reset_sync``, both flops reset
+``u_regs.u_ahb.u_core_reset_sync.sync_rst_n``  ``u_regs.u_core.u_ahb_reset_ack_sync.meta_q``  synchroniser
+``u_regs.u_core.u_ahb_reset_sync.sync_rst_n``  ``u_regs.u_ahb.u_core_reset_ack_sync.meta_q``  synchroniser
+============================================== ============================================== ============
+
+The item that fails is in shift mode, where ``scan_en``, timed on ``clk``, reaches the test enables of the four clock
+gates of ``gsu_ahb`` in ``hclk`` (``unlisted/shift: 4 crossings with no [[crossing]] entry``). The synthesized netlist
+of the design before A6 fails the same item, so it is not caused by the link, and it is still open. The early run on
+the synthesized netlist passes lock, sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3, none of the 19
+exceptions matches no path, the two on ``hresetn`` included).
+
+``scripts/xcheck.sh netlist`` read the synthesized top and partition netlists in place of the final ones. It passes
+with no unknown control output after either power-up order, where the synthesized netlist of the design before A6
+stops after 22 errors at power-up:
+
+==================== ========================== ==========================
+Output               Before A6 (core first)     A6 (core first, AHB first)
+==================== ========================== ==========================
+``req_ready``        36 of 87 unknown           0 of 3,642, 0 of 3,654
+``st_ready``         10 of 87 unknown           0 of 3,642, 0 of 3,654
+``hreadyout``        15 of 43 unknown           0 of 1,819, 0 of 1,825
+``hresp``            15 of 43 unknown           0 of 1,819, 0 of 1,825
+``scan_out``         never checked              0 of 612, 0 of 612
+==================== ========================== ==========================
+
+These netlists have no scan flops, chains or repair buffers, so ``xcheck_netlist`` stays pending until a layout is
+built from this RTL. The changed plan has not been through a design review yet. The model lets every flop of a side
+see the asynchronous assertion of its synchronizer of the other reset at the same edge. In the gates that assertion
+can come close to an edge and reach some flops one edge before others, which none of these checks covers.

@@ -50,7 +50,8 @@ Still open, besides every row of `signoff/pending`:
   faster (173.0 to 279.0 ps), so the spine's gated registers came after the partitions' register time and the
   balancing could only report them. The top's skew across the hierarchy is not measured yet.
 - The H-tree is not routed ahead of the signals.
-- The reset handshakes' loop flops still have no reset: two attempts failed in the handshake model
+- The reset handshakes are replaced by reset synchronizers both ways, which pass the handshake model and the four-state
+  check on the RTL and on synthesized netlists, but no layout has been built with them yet
   (`runs/gsu/reset-handshake.rst`).
 - The queue SRAMs laid down at mid-spine routed globally with 942 overflowed edges against 3,203 upright, but need a
   new SRAM grid first.
@@ -82,9 +83,10 @@ The figures in the table are those of r11 and run 15 where no later run has meas
 
 ## Known weaknesses
 
-- The two reset handshakes between `clk` and `hclk` keep their 16 loop flops without reset. The RTL settles them in
-  simulation through the optimism of `if` on an unknown, the gates do not, so the four-state check of the netlists
-  fails (`signoff/pending`, key `xcheck_netlist`). Any binary power-up state settles.
+- The four-state check of the netlists still fails on the last layouts, whose reset handshakes had 16 loop flops
+  without reset (`signoff/pending`, key `xcheck_netlist`). The RTL now links the domains through reset synchronizers
+  both ways with no such flop and passes the check on synthesized netlists, so the check waits for a layout built from
+  it.
 - Two of the partition's surviving mutants change only power (a clock gate's test enable inverted), which no bench
   result can see (`runs/mutants.rst`).
 - In r8 and r9 the top's sign-off process outgrew the machine (past 130 GB in r9) while DRC ran on 58,351 router
