@@ -321,3 +321,55 @@ fault in storage, order, reset or pin timing, and these faults in the documents 
      - low
      - Listed as a weakness. ``LINE_ELEMS`` stays at 8.
      - None in the project. The review's own bench passed at 4 elements a line (3,404 cycles).
+
+Reset link between the clock domains
+------------------------------------
+
+The reset handshakes' loop flops had no reset, so the four-state check of the netlists failed. They were replaced by
+a reset synchronizer of each domain's reset in the other domain, each release taken through a two-flop synchronizer
+(``runs/gsu/reset-handshake.rst``). The change was reviewed from the requirements and the changed plan and interface,
+with STA on a synthesized netlist and RTL benches of the register block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The other domain's reset reaches ordinary logic asynchronously: the reset synchronizer outputs ``core_up``
+       (``hclk``) and ``ahb_up`` (``clk``) feed the link, refusal and clear terms of a domain that is not in reset,
+       with 151 to 306 ps to the registers at SS. With ``rst_n`` falling 0.1 ns before an ``hclk`` edge while a BOUND
+       write waits, a 150 ps split gives either a three-cycle ERROR or an OKAY write that has no effect.
+     - high
+     - Each domain uses a synchronized copy of the other's reset synchronizer output, and the synchronizer output
+       itself only feeds that copy and the acknowledge.
+     - Open: the fix is being made with its handshake model. A split-edge bench of the register block shows the
+       case.
+   * - 37
+     - The bound of 1,000 ps from ``hresetn`` into the ``clk`` reset synchronizer counts the port's input delay of
+       1,000 ps, so it leaves 13.8 ps on a synthesized netlist and -276.6 ps at r14's global route.
+     - medium
+     - The bound is 2,000 ps, the input delay and one core period.
+     - Open, with case 36. Setup from ``hresetn`` in both modes at sign-off.
+   * - 38
+     - A glitch on ``hresetn`` that ``hclk`` never samples drops the core's link, and the AHB side never resends, so
+       ``req_ready`` stays low until the next reset or BOUND write while STATUS reads 1.
+     - medium
+     - The interface states the behaviour, or the AHB side detects any drop of the link.
+     - Open, with case 36.
+   * - 39
+     - A BOUND write in the first ``hclk`` cycle after ``hresetn`` is sent in place of the resend, so ``req_ready``
+       rises with the written bound while BOUND still reads the old one, not as the interface describes.
+     - low
+     - The interface and plan give the order that the RTL has.
+     - Open, with case 36.
+   * - 40
+     - At the first ``clk`` edge with ``hresetn`` low the core keeps its bound, and ``req_ready`` falls one edge later
+       than the interface says.
+     - low
+     - The interface gives the edges that the RTL has.
+     - Open, with case 36.

@@ -61,12 +61,26 @@ if {[file exists $::env(RESULTS_DIR)/$checkpoint]} {
   }
 
   # slew, capacitance, setup, hold
+  # The resizer judges the nets that it works on by its own estimate, not by the routed
+  # parasitics. On partition run 17 it found 6 slew misses where the routed wires had 116, and
+  # setup at -14 ps where they gave -37 ps, so this stage cannot yet close what it is for.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   if {[info exists ::env(GSU_HOLD_CELLS)]} {
     unset_dont_use [get_lib_cells $::env(GSU_HOLD_CELLS)]
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Scan shift has hold paths of its own (scan inputs into the first flops of the chains), which the
+  # functional constraints hold off. They are repaired under the shift constraints, and the
+  # functional ones are read again for what follows.
+  if {[info exists ::env(ECO_SHIFT_SDC)]} {
+    read_sdc $::env(ECO_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    read_sdc $::env(GSU_SDC)
+    set_propagated_clock [all_clocks]
+  }
 
   # legalize new and resized cells only
   set locked {}

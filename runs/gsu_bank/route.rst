@@ -455,3 +455,80 @@ the clock and the select register. Its router went from 46,646 violations after 
 16 has no sign-off yet. The overflow was known before detailed routing started, since the full run does not stop on
 it. The congestion at the SRAM columns is for the next floorplan: the SRAMs' read data and the element data cross the
 columns horizontally on M4, which the macros leave open.
+
+Run 17: byte-sliced macros, the third full run
+----------------------------------------------
+
+Run 16's overflow came from the data flow, not the outline. Each SRAM held one element, and the data pins are ordered
+by bit, so half of every macro's 64 data bits crossed the partition's middle to reach the pins of its bits, about 512
+wires through the cut at x = 65 um. Each macro now holds one byte of every element (``rtl/gsu_bank.sv``): macro ``m``
+serves bits ``8m`` to ``8m+7``, whose pins lie below its own pin channel, writes enable every macro under slot masks,
+and reads gather the bytes. The partition is also 130.896 um wide (a multiple of the 0.432 um pin track pitch, so the
+top's channel stays 9.072 um), the gates are cloned by halving the register box (groups of 16 within 20 um), and the
+partition balances its ungated registers to the gated mean (``runs/gsu/clock.rst``). Run 17 is ``make signoff`` at
+3a778c6, and its sign-off ran at b49fd47, which changes no file of the partition's layout.
+
+Synthesis, floorplan and placement took 57, 82 and about 360 s, and the targets check read 52.2% at the start. The
+tree step put in 1,594 hold cells and met setup and hold (+10.06 ps) on placement parasitics. Global route, against run 16:
+
+======= ====================== ======================
+Layer   Run 16 overflow/usage  Run 17 overflow/usage
+======= ====================== ======================
+M2      217                    0 (46.9%)
+M3      16                     0 (51.8%)
+M4      1,154                  0 (30.5%)
+M5      6                      0 (28.6%)
+Total   1,393                  0, 264,588 um of wire
+======= ====================== ======================
+
+Global-route parasitics gave setup +32.5 ps and no hold miss. Detailed routing, still bounded at nine rounds, took 23
+minutes at eight threads (run 15: 2 h 1 min)::
+
+   round   0       1      2      3    4   5   6   7   8
+   run 17  17,516  4,689  4,599  374  79  18  8   4   4
+   run 16  46,646  29,480 30,271 16,779 12,302 (not ended)
+
+The four left are two M2 shorts and two M3 spacing errors at x 46.6 um, y 27.3 um and at x 95.3 um. Sign-off of the
+routed partition (``signoff run``, SIGNOFF FAIL, only because the drc row in ``signoff/pending`` no longer matched a
+miss)::
+
+   FAIL  drc          3 of 4 items passed: nothing failed under the pending row gsu_bank:drc:*, which must go
+                      (12,160 markers in 12 rules that stock blocks break too, not judged)
+   OPEN  routing      4 of 7 items passed (the four router leftovers)
+   OPEN  lvs          6 of 7 items passed (2 shorts: net5027 and net4662 to net5031 on M2)
+   OPEN  slack        32 of 36 items passed: setup -25.2 ps at SS (rst_n into rsp_data[445], 14 of 6,876
+                      endpoints, TNS -117 ps); hold -0.4 ps at SS, -2.8 ps at TT, -6.5 ps at FF in shift mode
+                      (scan_in[1] into a lane data register's scan input, 1 or 2 endpoints)
+   OPEN  electrical   11 of 13 items passed: 116 pins over the 320 ps slew limit at SS, the worst the
+                      select data gates' test enables (379.8 ps, scan_en)
+   PASS  ir           2 of 2 items passed
+   PASS  coverage, mutants, bench, gatesim, equiv, crossings, clocks, sdc, power, grid, placement, goals
+
+DRC, IR, the clocks and every function group pass, and the partition's own bench covers 100% of its lines and
+branches. The setup miss is the synchronous ``rst_n`` into the read scatter: it gates the 16 lane selects, each of
+which fans out to 64 bits spread across the whole width, and a 39-load buffer and its wire take 195 ps into one
+AO22. The misses that remain are for the repair after routing.
+
+Repair after routing on run 17
+------------------------------
+
+The repair stage (``make bank-eco-again``) ran to its end for the first time, on a copy of run 17's routed database
+at four threads. It removed the wires of 35 of the 67 nets that it changed, and the detailed router took them from
+460 violations to none in six rounds, so the incremental route now works. Its timing did not improve:
+
+======================================= ============ ============ ============ ===========
+Repair                                  Setup at SS  TNS at SS    Hold at FF   Slew misses
+======================================= ============ ============ ============ ===========
+routed, before (second extraction)      -37.0 ps     -372 ps      +5.7 ps      116 at SS
+slew 10%, setup 0, hold 10 ps           -37.0 ps     -407 ps      +10.0 ps     111 at SS
+slew 30%, setup 40 ps, hold 10 ps,      -45.1 ps     -1,655 ps    +9.1 ps      148 at SS,
+and a shift-mode hold pass                                                     31 at FF
+======================================= ============ ============ ============ ===========
+
+The resizer judges the nets it works on by its own estimate, not by the routed parasitics read from SPEF. On the same
+routed database it found 6 slew misses and setup at -14.0 ps with the placement estimate, 232 slew misses and
++23.9 ps with the global-route estimate, while the extracted wires gave 116 and -37.0 ps. Its fixes are placed
+for the estimate, and larger margins only added cells whose own wires then missed. The stage therefore stays out of
+the full run. It can also repair hold under the shift constraints (``ECO_SHIFT_SDC``), which the partition's make
+fragment does not set yet. The misses of run 17
+are to be fixed before routing instead, where their cause is: nets that span the partition's width.
