@@ -39,6 +39,12 @@ gsu       ct4        clock tree       -362.3    -55,470   -133.7      not run   
 gsu       grt-hand   global route     n/a       n/a       n/a         7,933         not run   r11's tree database
 gsu_bank  16         detailed route   0 (tree)  0         +10.2 (CTS) 1,393         12,302    2,944 / 5,191 placed
 gsu       r12        global route     -199.8    -6,448    -81.2 (GR)  8,529         not run   5,760 / 6,930 placed
+gsu_bank  17         GDS, sign-off    -25.2     -117      -6.5 (FF)   0             4         3,233 / 5,480
+gsu       r13        global route     -5.1      -56       +2.6 (CTS)  6,025         not run   5,756 / 6,926 placed
+gsu       q-east     global route     n/a       n/a       n/a         31,294        not run   queue SRAMs east
+gsu       q-lying    global route     n/a       n/a       n/a         9,480         not run   queue SRAMs lying
+gsu_bank  eco-17     repair, route    -37.0     -407      +10.0       n/a           0         run 17's routed database
+gsu       r14        global route     -276.6    -10,286   822 misses  4,829         not run   see record
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are
@@ -54,7 +60,7 @@ folder at 8be1de6, the first full run that reached the sign-off command whole at
 15 repeated run 14. Trial tree-grt is the partition's tree step with a second repair on global-route parasitics,
 taken to global route, with its hold slack from that repair.
 Records:
-``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 to 16, trial tree-grt and the repair after routing), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r12, with the trials on r6, trial hb, the grid trials, trial cluster-grid and trial grt-hand), ``gsu/clock.rst`` (the clock structure trials), ``gsu/reset-handshake.rst`` (the reset handshake attempts), ``mutants.rst`` (the first
+``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 to 17, trial tree-grt and the repair after routing), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r14, with the trials on r6, trial hb, the grid trials, trial cluster-grid and trial grt-hand), ``gsu/clock.rst`` (the clock structure trials), ``gsu/reset-handshake.rst`` (the reset handshake attempts), ``mutants.rst`` (the first
 mutant run and the partition's survivors). The Murphi model runs are recorded in ``model/murphi/README.rst``.
 
 Run 16 and r12 are the second full run, ``make signoff`` at a7f94bd (the top's stages run by hand from the same
@@ -63,3 +69,13 @@ router's count after round 4 of nine and its slack is the tree step's; r12's fig
 hold at SS on global-route parasitics. Neither had finished detailed routing when the table was written. Trial ct4 is
 the top's tree step on r11's placement without repair (``runs/gsu/clock.rst``), and trial grt-hand a global route of
 r11's tree database on the hand-off abstract (``runs/gsu/top-route.rst``).
+
+Run 17 and r13 are the third full run, ``make signoff`` at 3a778c6, with byte-sliced partition macros, the
+130.896 um partition and the gate clones in compact groups. Run 17's figures come from its sign-off run (at b49fd47,
+which changes no file of its layout), with the router's count after nine rounds in the DRC column; sign-off's DRC
+passed every judged rule. r13's figures are the tree step's, with its global-route overflow. r13 was stopped at
+detailed routing, and r14 is the same top built again at b49fd47 with the new reset link, its slack from global
+route (the worst on a constraint of the new link, review case 37). Trials q-east and q-lying moved the queue SRAMs
+(``runs/gsu/top-route.rst``), and eco-17 is the repair after routing on run 17's routed database
+(``runs/gsu_bank/route.rst``).
+
