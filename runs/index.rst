@@ -44,7 +44,7 @@ gsu       r13        global route     -5.1      -56       +2.6 (CTS)  6,025     
 gsu       q-east     global route     n/a       n/a       n/a         31,294        not run   queue SRAMs east
 gsu       q-lying    global route     n/a       n/a       n/a         9,480         not run   queue SRAMs lying
 gsu_bank  eco-17     repair, route    -37.0     -407      +10.0       n/a           0         run 17's routed database
-gsu       r14        global route     -276.6    -10,286   822 misses  4,829         not run   see record
+gsu       r14        GDS, sign-off    -413.7    -77,230   -85.4       4,829         14,075    6,304 / 7,474
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are
@@ -74,8 +74,9 @@ Run 17 and r13 are the third full run, ``make signoff`` at 3a778c6, with byte-sl
 130.896 um partition and the gate clones in compact groups. Run 17's figures come from its sign-off run (at b49fd47,
 which changes no file of its layout), with the router's count after nine rounds in the DRC column; sign-off's DRC
 passed every judged rule. r13's figures are the tree step's, with its global-route overflow. r13 was stopped at
-detailed routing, and r14 is the same top built again at b49fd47 with the new reset link, its slack from global
-route (the worst on a constraint of the new link, review case 37). Trials q-east and q-lying moved the queue SRAMs
+detailed routing, and r14 is the same top built again at b49fd47 with the new reset link, taken to sign-off by
+``make signoff`` at cd103cf with run 17, its figures from that sign-off run (hold in shift mode at SS, the router's
+count after two rounds). Trials q-east and q-lying moved the queue SRAMs
 (``runs/gsu/top-route.rst``), and eco-17 is the repair after routing on run 17's routed database
 (``runs/gsu_bank/route.rst``).
 

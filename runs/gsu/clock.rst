@@ -109,3 +109,26 @@ The top's output port registers stay 11 to 51 ps before the mean (window 0 to +3
 cell measured 36 to 46 ps in front of a leaf buffer against the 26 ps that they lack. The input port registers
 lie from 38 ps early to 30 ps late around the mean, and 2,966 of 3,372 are outside their window, most of them
 late and behind gates.
+
+Flat timing of r14 with partition run 17
+----------------------------------------
+
+The flat timing script on the routed r14 with run 17's routed partitions, extracted parasitics, 88 items of which 26
+fail:
+
+============================ ========================= =========================
+Figure                       SS                        FF
+============================ ========================= =========================
+tap arrivals                 380.7 to 414.8 ps (34.1)  251.3 to 277.8 ps (26.5)
+latest register (insertion)  745.0 ps                  467.1 ps
+skew over both levels        151.3 ps (593.7 to 745.0) 100.9 ps (366.1 to 467.1)
+largest boundary skew        -101.9 ps                 -77.1 ps
+============================ ========================= =========================
+
+Against r11 (taps 21.5 ps apart, insertion 831.2 ps, skew 319.2 ps at SS) the skew has halved, but the routed
+H-tree is about 150 ps slower than the tree step's estimate (taps at 230.4 to 234.3 ps on placement parasitics),
+and the west arm is the slower one: both west partition pins at 400.7 and 401.0 ps against 380.7 and 381.5 ps in the
+east, and the west inner spine tap at 414.8 ps. The H-tree's wires are still routed with the signals, through the
+congested west half of the spine, which is the west-east difference that the plan asked to be found. Routing the
+H-tree first on M6 and M7 with fixed wires is the next clock step. Sign-off's port skew fell from 168.6 to 67.1 ps
+at SS and its clock slew from 144.5 to 71.9 ps at TT.
