@@ -9,107 +9,95 @@ queue, sort, issue, store buffer, result merge and AHB-Lite registers.
 
 ![Routed top](runs/gsu/route.png)
 
-The picture shows the routed top of run r11 (`runs/gsu/top-route.rst`), drawn from its GDS with the partition GDS
+The picture shows the routed top of run r14 (`runs/gsu/top-route.rst`), drawn from its GDS with the partition GDS
 in it by `scripts/gds_picture.py`, with M4 in red and M6 in orange. The partitions fill the four corners with their
 SRAMs along the top and bottom edges, and the spine runs across the middle. The top's M6 wires cover the spine and
-most of the partitions, whose own wiring stays on M1 to M5. The routed partition alone is in
-`runs/gsu_bank/route.png`.
+the west partitions, whose own wiring stays on M1 to M5. The routed partition alone (run 17, M3 to M5) is in
+`runs/gsu_bank/route.png`, where each SRAM pair's data runs straight down its pin channel to the pins below it.
 
 ## Status
 
-Nothing is signed off. The last full run that reached `signoff run` at both levels is the first full pass at 8be1de6
-(partition run 15, top run r11): the partition ended in SIGNOFF OPEN and the top in SIGNOFF FAIL on a miss that is now
-listed, and every miss is in `signoff/pending`. Closure has since changed the design and the flow, and the second full
-run (partition run 16, top run r12, from a7f94bd) has so far reached detailed routing in the partition and global
-routing at the top. Neither level has been signed off in it yet.
+Nothing is signed off. The last full run is the third, `make signoff` at cd103cf on the layouts of 3a778c6
+(partition run 17) and b49fd47 (top run r14): the partition ended in SIGNOFF OPEN with every miss listed, and the top
+in SIGNOFF FAIL, on a constraint of the new reset link (recovery -221.7 ps from `hresetn`), two pending rows whose
+checks now pass and a bump list left from an older die, which the commit after the run removed and renewed. Every
+other miss is in `signoff/pending`, and a design with open items is not signed off. The run ended 34 passed and
+1 failed, and built the hand-off views.
 
-What changed for closure, with the runs that judged it:
+What the third run changed and gained:
 
-- The partition registers its write select ahead of the SRAMs, and the spine registers the whole partition command
-  bus, so the load latency is 16 cycles (benches 14 of 14 and 15 of 15, latency measured 16). The reasons were the
-  partition's -82.0 ps into the SRAM write data and the flat -326.3 ps into the partitions' store data registers.
-- The outline was sized once more after both stages were synthesized: the partition is 131.004 x 77.76 um and starts
-  at 51.7%, the spine has 187 rows and starts at 48.2%, and the die is 275.4 x 210.33 um, 1.309 to 1 (run 16 and r12
-  floorplans, `scripts/check_targets.sh`).
-- The H-tree is built ahead of the tree builder with four spine taps on their own buffers, the tree builder makes only
-  the quarter trees, clock gates are cloned to 16 registers on ICGx4, and the spine's registers are delayed towards the
-  partitions' register time. In r12's tree step the eight taps lie within 7.1 ps at SS (230.4 to 234.3 ps), against
-  21.5 ps in r11 (`runs/gsu/clock.rst`).
-- The queue SRAM cluster has a local grid. Built into r11's routed database, `signoff run --only ir` read 1.874% on
-  VDD and 1.977% on VSS against the top's 2.25% share (trial cluster-grid, `runs/gsu/top-route.rst`).
-- The top is built on the hand-off abstract of the partition, after the global router's halving of M6 over the
-  abstract was traced to its via rule (trial grt-hand: 7,933 overflowed edges on r11's tree database, against 8,743).
-- The repair after routing found why it rerouted the partition (the incremental global route without
-  `-allow_congestion`), but it has not yet run to its end (`runs/gsu_bank/route.rst`).
+- Each partition SRAM holds one byte of every element, so its data stays above the pins of its bits. The partition's
+  global route went from 1,393 overflowed edges (run 16) to none, its router from 12,302 violations after four
+  rounds to 4 after nine, and its sign-off passes DRC, IR, the clocks and every function group
+  (`runs/gsu_bank/route.rst`).
+- The partition is 130.896 um wide, a multiple of the pin track pitch, so the channel is 9.072 um again.
+- Clock gate clones take compact groups and the partition balances its own registers. At r14's tree step the
+  registers of both levels lie within 90.2 ps on placement parasitics; routed, the skew over both levels is 151.3 ps at
+  SS (319.2 ps in r11), and sign-off's port skew fell from 168.6 to 67.1 ps (`runs/gsu/clock.rst`).
+- The static drop passes at both levels: 0.558% in the partition, 1.605% at the top, 2.162% in all.
+- The reset handshakes' loop flops are gone (`runs/gsu/reset-handshake.rst`). r14 carries the first version, and a
+  review of it found an asynchronous reset reaching ordinary logic and the bound above (cases 36 to 40 in
+  `doc/design_review.rst`). The RTL at the head of the repository carries the fixed version, which no layout has
+  been built from yet.
 
 Still open, besides every row of `signoff/pending`:
 
-- Run 16's partition routes globally with 1,393 overflowed edges (M4 1,154), where run 15 had none, across the
-  middle of the partition and over the SRAM columns, and its router had 12,302 violations after round 4.
-- In r12's tree step the spine's registers lie 416.9 to 564.2 ps from `clk` at SS. The new partition's own tree is
-  faster (173.0 to 279.0 ps), so the spine's gated registers came after the partitions' register time and the
-  balancing could only report them. The top's skew across the hierarchy is not measured yet.
-- The H-tree is not routed ahead of the signals.
-- The reset handshakes are replaced by reset synchronizers both ways, which pass the handshake model and the four-state
-  check on the RTL and on synthesized netlists, but no layout has been built with them yet
-  (`runs/gsu/reset-handshake.rst`).
-- The queue SRAMs laid down at mid-spine routed globally with 942 overflowed edges against 3,203 upright, but need a
-  new SRAM grid first.
+- The top's global route is 4,829 gcell edges over, in the spine east of the queue SRAMs and under the west
+  partitions' control pins. Moving the queue SRAMs east or laying them down made it worse (`runs/gsu/top-route.rst`).
+- The H-tree is routed with the signals, and the routed taps are about 150 ps later than the tree step's estimate,
+  with the west arm 15 to 30 ps later than the east.
+- The repair after routing runs to its end but cannot close what it is for: the resizer judges its nets by its own
+  estimate, which differs from the extracted wires by 20 to 60 ps (`runs/gsu_bank/route.rst`).
+- scan_en is not buffered by the repair after the tree, which runs with scan_en held at 0 (6.42 ns of slew at the
+  top's store buffer gates).
 
-The figures in the table are those of r11 and run 15 where no later run has measured them.
+The figures in the table come from the third run unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns | partition -82.0 ps (TNS -3.92 ns, 210 endpoints); top -239.3 ps (TNS -24.9 ns, 433 endpoints); flat -326.3 ps into the partitions' store data registers | partition sign-off run 15, top sign-off r11, flat timing on r11 with run 15 |
-| Hold at every corner | 0 ps | partition -20.1 ps at FF in both modes (71 endpoints in functional mode), -12.2 ps at SS; top -107.6 ps in shift mode at SS, -83.1 ps at FF, output hold -5.5 ps at FF; flat -146.4 ps at the store buffer's scan inputs | same |
-| Load latency, queue empty, no conflict | at most 18 cycles | 16 cycles | bench `workload` at d9826ca |
+| Core clock at SS, 5% OCV | 1.0 ns | partition -25.2 ps (14 endpoints, rst_n into the read scatter); top -413.7 ps (1,482 endpoints, the bound compare); flat -413.7 ps in the spine, -199.4 ps into a partition's store data register | partition sign-off run 17, top sign-off r14, flat timing on r14 with run 17 |
+| Hold at every corner | 0 ps | partition -6.5 ps at FF in shift mode (2 endpoints); top -57.3 ps at SS in functional mode, -85.4 ps at SS in shift mode; flat -66.5 and -94.6 ps at the store buffer and broadcast inputs | same |
+| Load latency, queue empty, no conflict | at most 18 cycles | 16 cycles | bench `workload`, top sign-off r14 |
 | Throughput with no bank conflict | 1 request per cycle | 1.00 cycles per request | bench `workload` |
 | Excess issue cycles over the busiest bank's lines | 0 | 0 | bench `workload` |
-| Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | 99.3% of lines, 97.1% of branches (the partition's RTL alone: 100% and 100%) | top sign-off r11; partition sign-off run 9 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 28 of 30 and 19 of 20, 93.3% and 95.0%; partition 28 of 30 and 20 of 20 with its own bench (`runs/mutants.rst`) | top sign-off r11, mutant runs |
-| Partition utilization | 52% at the start | 51.7% at the start, 52.1% placed (run 16); 53.1% routed in run 15 | `scripts/check_targets.sh` |
-| Spine utilization | 48% at the start | 48.2% at the start, 50.6% placed (r12); 55.7% routed in r11 | `scripts/check_targets.sh` |
-| Outline | about 1.3 times as wide as tall | 275.4 x 210.33 um (1.309), partition 131.004 x 77.76 um | r12 and run 16 floorplans |
-| Channel between partition columns | at most 10 um | 8.964 um | r12 floorplan |
-| SLVT share | at most 25% a level | partition 14.2%, top 14.9% of cells | `scripts/check_targets.sh` on run 15 and r11 |
-| Hold buffer area | under 10% of cell area a level | partition 7.59% (2,363 cells), top 5.03% (2,891) | `scripts/check_targets.sh` on run 15 and r11 |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.48% (run 15); top 7.16% (VDD) and 7.10% (VSS) in r11, 1.874% and 1.977% with the cluster grid on r11's routed database; sum 2.46% | sign-off runs 15 and r11, trial cluster-grid |
-| H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | flat on r11: taps 21.5 ps apart at SS (16.9 at FF), insertion 831.2 ps at SS (499.0 at FF), skew 319.2 ps at SS; r12 tree step: taps 7.1 ps apart, spine registers 416.9 to 564.2 ps at SS on placement parasitics | flat timing on r11 and run 15, r12 tree step |
-| Detailed routing | no violation | partition 259 after nine rounds (runs 14 and 15); top 23,660 after two rounds (r11) | run records |
-| Global route overflow | 0 | partition 0 (runs 14 and 15), 23 in trial tree-grt; top 8,743 (r11) | run records |
-| Sign-off | SIGNOFF PASS at every level | partition OPEN (run 15); top FAIL on one miss then unlisted, now listed (r11); misses in `signoff/pending` | sign-off runs |
+| Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | top 100% of 458 lines and 127 branches; partition 100% and 100% with its own bench | top sign-off r14, partition sign-off run 17 |
+| Mutants caught | 85% of all, 70% in control (sign-off limits) | top 29 of 30 (96.7%) and 18 of 20 in control (90%); survivors in `gsu_core_regs` and the partition's select data gate | top sign-off r14 |
+| Partition utilization | 52% at the start | 52.2% at the start, 55.1% routed | `scripts/check_targets.sh`, run 17 |
+| Spine utilization | 48% at the start | 47.5% at the start, 54.7% routed | `scripts/check_targets.sh`, r14 |
+| Outline | about 1.3 times as wide as tall | 275.184 x 210.33 um (1.308), partition 130.896 x 77.76 um | r14 and run 17 |
+| Channel between partition columns | at most 10 um | 9.072 um | r14 |
+| SLVT share | at most 25% a level | partition 17.4%, top 8.8% of cells | `scripts/check_targets.sh`, run 17 and r14 |
+| Hold buffer area | under 10% of cell area a level | partition 5.31% (1,682 cells), top 3.42% (2,118) | same |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.558%, top 1.605%, sum 2.162% | sign-off of run 17 and r14 |
+| H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 34.1 ps apart at SS (26.5 at FF), insertion 745.0 ps at SS (467.1 at FF), skew 151.3 ps at SS (100.9 at FF) | flat timing on r14 with run 17 |
+| Detailed routing | no violation | partition 4 after nine rounds (run 17); top 14,075 after two rounds (r14) | run records |
+| Global route overflow | 0 | partition 0 (run 17); top 4,829 (r14) | run records |
+| Sign-off | SIGNOFF PASS at every level | partition OPEN (run 17); top FAIL (r14); misses in `signoff/pending` | sign-off runs |
 
 `LINE_ELEMS` is 8: with 4 the partition has 15,563 cells at synthesis against 19,639, further from the planned 26,000.
 
 ## Known weaknesses
 
-- The four-state check of the netlists still fails on the last layouts, whose reset handshakes had 16 loop flops
-  without reset (`signoff/pending`, key `xcheck_netlist`). The RTL now links the domains through reset synchronizers
-  both ways with no such flop and passes the check on synthesized netlists, so the check waits for a layout built from
-  it.
-- Two of the partition's surviving mutants change only power (a clock gate's test enable inverted), which no bench
-  result can see (`runs/mutants.rst`).
+- The four-state check of the netlists has no result on a layout with the new reset link: on r14 and run 17 it
+  reached its 1,800 s limit before the first verdict. On synthesized netlists it passes.
+- The top's surviving mutants (`bound_seen_q` stuck at 0 and a term of the snapshot send in `gsu_core_regs`) need
+  better tests. Two of the partition's survivors change only power (a clock gate's enable), which no bench result can
+  see (`runs/mutants.rst`).
+- The partition's own bench is built for 8 elements a line only, so the 4-element slots have no project test.
+- Every write enables all eight partition SRAMs. The macro's Liberty charges its write clock on every edge, so no
+  power figure shows it, and SRAM power is an estimate.
 - In r8 and r9 the top's sign-off process outgrew the machine (past 130 GB in r9) while DRC ran on 58,351 router
-  leftovers. In r11, with 23,660 leftovers, it stayed at 6 GB, so a dirtier route can bring the growth back. Its
-  cause is not known.
-- The partition's SRAM write data pins are driven straight from the select register's flops, so their hold at FF
-  rests on repair after the tree.
-- Repair after routing is not part of the full run yet. Its stage (`make bank-eco-again`) now keeps the untouched
-  wires and retries the router from a checkpoint on DRT-1231, but it has not run to its end.
+  leftovers. In r11 it stayed at 6 GB, and r14's peak was not recorded. Its cause is not known.
 - The top is built on timing views of the partition's clock tree, not of the routed partition, so its own hold
   repair does not see the routed partition's clock latency.
-- The top's grid analysis in the flow once took the partition's straps in 5.4 um pieces from a copy of the abstract.
-  The top now reads the hand-off abstract, whose straps are whole, so the flow's own drop analysis puts each
-  partition's current at fewer points than before. Sign-off's analysis was always on the hand-off abstract.
-- The partition is 131.004 um wide, no multiple of the 0.144 um pin track pitch, so the top moves its east column
-  0.144 um west onto the tracks and the channel is 8.964 um in place of 9.072 um.
 
 ## RTL freeze
 
-The RTL is frozen from commit 31ae882, and changed after freeze once, for the write select and broadcast registers,
-with the sign-off lines above as its reason. The outline was sized again after that change (`doc/plan.rst`, RTL
-freeze). Later RTL changes need a
-failing test or report that asks for them, and CI runs the coverage check at the top.
+The RTL is frozen from commit 31ae882. It changed after freeze for the write select and broadcast registers (setup
+and flat timing misses), for the partition's byte-sliced SRAMs (run 16's global route overflow), and for the reset
+link between the clock domains (the four-state check of the netlists), each with that report as its reason and a
+review in `doc/design_review.rst`. The outline was sized again after the first change (`doc/plan.rst`, RTL freeze).
+Later RTL changes need a failing test or report that asks for them, and CI runs the coverage check at the top.
 
 ## Layout of the repository
 
