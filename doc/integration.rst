@@ -89,7 +89,7 @@ Unit pins                                                  Edge  Layer  Interfac
 ``VDD``, ``VSS``                                           any   M9     straps 2.0 um wide, each rail every 6.0 um
 ========================================================== ===== ====== ==============================================
 
-``clk`` is at x = 132.816 um, in the middle of the south edge, with ``rst_n`` and ``scan_en`` just west of it and
+``clk`` is at x = 137.616 um, in the middle of the south edge, with ``rst_n`` and ``scan_en`` just west of it and
 ``hclk`` and ``hresetn`` just east.
 
 Abstracts
@@ -175,7 +175,7 @@ exception and its comment from the flow's SDC.
 ========================================= ============ =========== ========================== ==========================
 Partition port                            Budget max   Budget min  SS / TT / FF max (ps)      SS / TT / FF min (ps)
 ========================================= ============ =========== ========================== ==========================
-``rst_n`` (in)                            400          20          683.6 / 599.2 / 551.0      303.6 / 219.2 / 171.0
+``rst_n`` (in)                            300          20          583.6 / 499.2 / 451.0      303.6 / 219.2 / 171.0
 ``cmd_*`` but ``cmd_wdata`` (in)          600          20          883.6 / 799.2 / 751.0      303.6 / 219.2 / 171.0
 ``cmd_wdata`` (in)                        650          20          933.6 / 849.2 / 801.0      303.6 / 219.2 / 171.0
 ``rsp_*`` (out)                           600          0           316.4 / 400.8 / 449.0      -283.6 / -199.2 / -151.0

@@ -274,7 +274,7 @@ about 270 ps and 260 um about 510 ps. The partition's side was measured on the p
 Ports                                Top end                 Top path   Budget     Partition   Partition path
                                                                                    share
 ==================================== ======================= ========== ========== =========== =====================
-``rst_n``                            reset register, 100 um  270 ps     400 in     570 ps      490 ps (read selects)
+``rst_n``                            reset register, 100 um  270 ps     300 in     670 ps      595 ps (read selects)
 ``cmd_valid`` ``cmd_write``          issue register at mid-  270 ps     600 in     370 ps      170 ps (gate enable)
 ``cmd_line`` ``cmd_lanes``           spine, 100 um
 ``cmd_offset``
@@ -283,6 +283,9 @@ Ports                                Top end                 Top path   Budget  
 ``rsp_valid`` ``rsp_lanes``          merge and result        515 ps     600 out    370 ps      215 ps
 ``rsp_data``                         register, 260 um
 ==================================== ======================= ========== ========== =========== =====================
+
+The reset budget was 400 ps until run 17 missed setup by 25.2 ps at SS from ``rst_n`` through the read selects, which
+span the partition's width, so the partition's path is about 595 ps routed. The top's side is sized at about 270 ps.
 
 Every ``cmd_*`` pin is now driven from the broadcast register. The budgets were not changed, and the top paths in the
 table are those of the earlier sources (issue register and store buffer head), which the register's placement must not

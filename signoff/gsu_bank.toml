@@ -52,7 +52,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.02, 0.4]
+input_ns = [0.02, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

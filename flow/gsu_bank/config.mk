@@ -69,6 +69,7 @@ export GSU_CLOCK_BALANCE_TCL = flow/lib/clock_balance.tcl
 export GSU_CLOCK_INPUTS = cmd_*
 export GSU_CLOCK_OUTPUTS = rsp_*
 export GSU_SDC = flow/gsu_bank/func.sdc
+export GSU_SHIFT_SDC = flow/gsu_bank/shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # Only clk gets a tree, and each clock gate drives its group of registers directly. With the stock
@@ -86,14 +87,13 @@ export PRE_GLOBAL_ROUTE_TCL = flow/gsu_bank/global_route.tcl
 
 # Sign-off of run 9 read 185 pins over the slew limit and the reset fanout 88.7 ps short, where
 # global-route parasitics of the same database gave slews up to 344 ps and -53.1 ps. Repair after
-# placement and after the tree keeps a fifth of the slew and capacitance limits and 60 ps of setup
-# in hand for that gap.
-export SLEW_MARGIN = 20
+# placement and after the tree keeps 60 ps of setup in hand for that gap. With a fifth of the slew
+# limit kept, run 17 still had 116 pins over at sign-off, on nets that span the width (scan_en to
+# the select data gates at 380 ps, the lane selects), so two fifths are kept.
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 60
 
-# Run 9 stopped after ten rounds of detailed routing with 116 violations left. Run 11, over by 252
-# gcell edges at global route, still had 2,723 after eleven rounds (3 h 17 min at six threads), so
-# the full run bounds the router at nine rounds (0 to 8), which ends about when the top's route
-# does. Violations left are listed, not hidden. A violation report follows every round.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
+# The router runs to its own end. Run 17, bounded at nine rounds, went from 17,516 violations to 4
+# in 23 minutes and held 4 in its last two rounds. A violation report follows every round.
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1

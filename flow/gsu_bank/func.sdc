@@ -34,7 +34,9 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # reset, from the top's partition reset register, which drives nothing else
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+# The top's side is about 270 ps. Inside, rst_n gates the 16 lane selects of the read scatter,
+# each of which spans the partition's width, and run 17 missed setup there by 25 ps with 400 here.
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # command interface, from the issue register across the spine

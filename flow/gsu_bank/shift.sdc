@@ -36,7 +36,7 @@ set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # reset, command and store data, with their functional budgets
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 20 [get_ports rst_n]
 set command [get_ports {cmd_valid cmd_write cmd_line[*] cmd_lanes[*] cmd_offset[*]}]
 set_input_delay {*}$outside -max 600 $command

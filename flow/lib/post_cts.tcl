@@ -48,6 +48,23 @@ if {[info exists ::env(GSU_HOLD_CELLS)]} {
   set_dont_use [get_lib_cells $::env(GSU_HOLD_CELLS)]
   repair_timing_helper -hold {*}$repair_args
 }
+
+# scan shift
+# The functional constraints hold scan_en at 0, and the resizer leaves a constant net alone, so
+# scan_en reached the clock gates' test enables at 380 ps of slew in partition run 17 and at
+# 6.4 ns in r14. The paths from the scan inputs into the first flops of the chains are timed in
+# shift mode only as well (run 17: -6.5 ps of hold at FF). Under the shift constraints, with
+# scan_en free, slew and capacitance are repaired again and hold once more.
+if {[info exists ::env(GSU_SHIFT_SDC)]} {
+  unset_case_analysis [get_ports scan_en]
+  read_sdc $::env(GSU_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_design_helper
+  repair_timing_helper -hold {*}$repair_args
+  read_sdc $::env(GSU_SDC)
+  set_propagated_clock [all_clocks]
+}
 detailed_placement {*}$placement_args
 
 # repair on global-route parasitics
