@@ -30,7 +30,7 @@
     {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "gsu_tb",
     "files": ["tb/gsu_tb.sv"],

@@ -347,29 +347,50 @@ with STA on a synthesized netlist and RTL benches of the register block.
      - high
      - Each domain uses a synchronized copy of the other's reset synchronizer output, and the synchronizer output
        itself only feeds that copy and the acknowledge.
-     - Open: the fix is being made with its handshake model. A split-edge bench of the register block shows the
-       case.
+     - The handshake model with the synchronized copies and the release stage (the copies alone failed it at
+       515,235 states). The split-edge bench of the register block now ends in a clean two-cycle ERROR with BOUND
+       unchanged either way. No layout has been built from it yet.
    * - 37
      - The bound of 1,000 ps from ``hresetn`` into the ``clk`` reset synchronizer counts the port's input delay of
        1,000 ps, so it leaves 13.8 ps on a synthesized netlist and -276.6 ps at r14's global route.
      - medium
-     - The bound is 2,000 ps, the input delay and one core period.
-     - Open, with case 36. Setup from ``hresetn`` in both modes at sign-off.
+     - A bound of 2,000 ps would break the locked limit of 1.0 ns on ``set_max_delay``, so ``hresetn`` reaches
+       ``clk`` only through a register of ``hclk`` and the existing bound between the domains, and both exceptions
+       are gone.
+     - The early sign-off groups on a synthesized netlist (sdc 23 of 23, exceptions 3 of 3). r14's sign-off read
+       -221.7 ps on the old constraint.
    * - 38
      - A glitch on ``hresetn`` that ``hclk`` never samples drops the core's link, and the AHB side never resends, so
        ``req_ready`` stays low until the next reset or BOUND write while STATUS reads 1.
      - medium
-     - The interface states the behaviour, or the AHB side detects any drop of the link.
-     - Open, with case 36.
+     - With ``hresetn`` registered, a pulse that no ``hclk`` edge samples has no effect anywhere, and the
+       interface says so.
+     - The glitch bench of the register block.
    * - 39
      - A BOUND write in the first ``hclk`` cycle after ``hresetn`` is sent in place of the resend, so ``req_ready``
        rises with the written bound while BOUND still reads the old one, not as the interface describes.
      - low
      - The interface and plan give the order that the RTL has.
-     - Open, with case 36.
+     - The first-cycle bench of the register block: ``req_ready`` rises with the written bound.
    * - 40
      - At the first ``clk`` edge with ``hresetn`` low the core keeps its bound, and ``req_ready`` falls one edge later
        than the interface says.
      - low
      - The interface gives the edges that the RTL has.
-     - Open, with case 36.
+     - Edges measured in RTL simulation of the register block.
+   * - 41
+     - After the fix, a one-cycle ``hresetn`` clears the core's fault record for 4 ``clk`` edges, and the fault of
+       the last request accepted before ``req_ready`` falls arrives at the last of them. Where the fall of the reset
+       synchronizer's output reaches its synchronized copy later than its release, the record is cleared for only 3
+       edges, and a fault from before the reset stays in FAULT (a bench with 0.1 ns added on that path).
+     - medium
+     - The core also drops and clears its record at every edge with ``req_ready`` low, and the interface says that
+       faults of requests accepted before ``req_ready`` falls are not recorded.
+     - Open. Needs a bench with a delay on that path or a gate-level run with delays, and the model.
+   * - 42
+     - A BOUND write abandoned by ``hresetn`` can still reach the core, which then checks requests against it for
+       up to about two ``clk`` edges after the reset edge, where the interface says they see the old bound.
+     - low
+     - The interface states it. A toggle already in flight cannot be recalled.
+     - Open. A directed bench case with the write launched one ``hclk`` edge before the reset.
+

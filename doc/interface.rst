@@ -16,7 +16,7 @@ Port         Clock     Function
 ``clk``      --        Core clock, 1.0 ns in functional mode, 10 ns in scan shift
 ``rst_n``    async     Core reset, active low, asserted asynchronously, released through a synchronizer
 ``hclk``     --        AHB clock, 2.0 ns, asynchronous to ``clk``, 10 ns in scan shift
-``hresetn``  ``hclk``  AHB reset, active low, synchronous to ``hclk``, free of glitches
+``hresetn``  ``hclk``  AHB reset, active low, synchronous to ``hclk``
 ============ ========= ================================================================================
 
 All timing below is in rising edges of the named clock. Cycle counts on the core ports are in ``clk`` cycles.
@@ -149,10 +149,11 @@ BOUND
    A write takes effect in the core before its data phase ends, because ``hreadyout`` is held low until the core
    acknowledges the new value. A request accepted after that edge is checked against the new bound. Requests accepted
    earlier keep the result of the check against the bound they saw, wherever they are in the queue. A write gets an
-   ERROR and has no effect if the core is in reset, or enters reset, before the acknowledge arrives. Note that the
+   ERROR and has no effect if ``hclk`` sees the core reset (see Resets) before the acknowledge arrives. Note that the
    core can enter reset after it has taken the value and before its acknowledge reaches ``hclk``. The write then
-   completes OKAY, and the core gets the value again by the resend after its reset. A write in the cycles after
-   ``hresetn`` rises waits until the core holds the resent bound, and is then carried out.
+   completes OKAY, and the core gets the value again by the resend after its reset. A write that starts before the
+   link has returned after ``hresetn`` waits for it, and its value is sent in place of the reset value, so
+   ``req_ready`` rises with the written value and never with 0x1000.
 
 FAULT
    The core records the first faulting request: its tag, the lowest faulting lane and that lane's index. Later faults
@@ -178,20 +179,26 @@ Resets
    whatever the clock does, and stay low for two more ``clk`` edges after it rises. Queued and in-flight requests and held
    store data beats are dropped without result beats. A store that was in flight may or may not have been written, one
    element at a time, so each element that it names holds afterwards either its old value or the value that the store
-   would have written. A store whose data beat had not been accepted writes nothing. The
-   fault record and the conflict counter are cleared in the core, and FAULT and CONFLICTS read zero from the first
-   ``hclk`` edge after ``rst_n`` falls until the core sends new copies. BOUND keeps its value and is sent
-   to the core again, and ``req_ready`` rises only when the core holds it. A BOUND write or a FAULT clear in this time gets an
-   ERROR. Reads are answered.
+   would have written. A store whose data beat had not been accepted writes nothing. The fault record and the conflict
+   counter are cleared in the core. ``hclk`` sees the core reset through a two-flop synchronizer, at the third ``hclk``
+   edge after ``rst_n`` falls, or the fourth if the first flop misses the fall. From that edge FAULT and CONFLICTS read
+   zero until the core sends new copies, STATUS[0] is low, and a BOUND write or a FAULT clear that is waiting, or that
+   starts while ``hclk`` still sees the core reset, gets an ERROR. For example, with ``rst_n`` falling 0.3 ns after
+   ``hclk`` edge 0 while a BOUND write waits, the transfer ends at edge 5 after the two ERROR cycles that follow edges 3
+   and 4. BOUND keeps its value and is sent to the core again, and ``req_ready`` rises only when the core holds it.
+   Reads are answered.
 
 ``hresetn`` alone (AHB reset)
    The registers return to their reset values at the first ``hclk`` edge with ``hresetn`` low. ``hreadyout`` is high and
-   ``hresp`` low while ``hresetn`` is low, and a transfer in progress is abandoned. The reset reaches the core at once,
-   because it also clears a synchronizer in ``clk`` without a clock (so a glitch on ``hresetn`` resets the core's ends
-   too). At the first ``clk`` edge with ``hresetn`` low the core drops its bound, its fault record and its conflict count.
-   It keeps the requests already accepted, and lowers ``req_ready`` until it holds the reset value of BOUND, which is
-   sent again. A transfer that starts at the first edge with
-   ``hresetn`` high is taken normally. A write to BOUND in that cycle waits for the core, as above.
+   ``hresp`` low while ``hresetn`` is low, and a transfer in progress is abandoned. The core gets the reset from an
+   ``hclk`` register that samples ``hresetn``, through a reset synchronizer and a two-flop synchronizer in ``clk``. At
+   the third ``clk`` edge after the first ``hclk`` edge with ``hresetn`` low, or the fourth if the first flop misses the
+   change, the core clears its fault record and its conflict count and stops holding a bound, and ``req_ready`` falls
+   one edge later. A pulse on ``hresetn`` that no ``hclk`` edge samples has no effect. The core keeps its bound value
+   and the requests already accepted, and a request accepted while ``req_ready`` is still high is checked against the
+   old bound. The reset value of BOUND is then sent again, and ``req_ready`` rises when the core holds it. A transfer
+   that starts at the first edge with ``hresetn`` high is taken normally. A BOUND write in that cycle waits for the link
+   and is sent in place of the reset value, as described under BOUND.
 
 Outputs during and after a reset
    The control outputs are ``req_ready``, ``st_ready``, ``res_valid``, ``hreadyout`` and ``hresp``. Each of them is 0

@@ -171,10 +171,12 @@ Clock     Port        Functional                  Scan shift    Uncertainty
 The modes are ``func`` and ``shift``. ``hresetn`` is timed as a synchronous input of ``hclk`` with 1.0 ns of input
 delay, so the AHB registers leave reset at the first ``hclk`` edge after it rises, and that edge's transfer is taken.
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in ``clk``, bounded by
-``set_max_delay 1.0`` as an asynchronous input. ``hresetn`` also clears a reset synchronizer in ``clk`` without a
-clock, and that path has the same bound. Registers use synchronous resets, because no ASAP7 scan flop has an
-asynchronous reset. The synchronizer's asynchronously cleared output also gates ``req_ready``, ``st_ready`` and
-``res_valid``, so none is high in a cycle with ``rst_n`` low. The partitions get their reset from a top register.
+``set_max_delay 1.0`` as an asynchronous input. The core gets ``hresetn`` as sampled by an ``hclk`` register, which
+clears a reset synchronizer in ``clk``. That crossing starts at a register, so the one-period bound between the domains
+covers it, and the port keeps its plain input delay with no exception of its own. Registers use synchronous resets,
+because no ASAP7 scan flop has an asynchronous reset. The synchronizer's asynchronously cleared output also gates
+``req_ready``, ``st_ready`` and ``res_valid``, so none is high in a cycle with ``rst_n`` low. The partitions get their
+reset from a top register.
 
 Values cross between the domains only by toggle handshakes with held data: the bound into ``clk``, the fault clear into
 ``clk``, and one snapshot of the fault record and the conflict counter into ``hclk``. Either reset clears both ends of
@@ -183,19 +185,25 @@ ends, the ``hclk`` side sends the bound again, and ``req_ready`` stays low until
 register shows. A write of BOUND or of a FAULT clear holds ``hreadyout`` low until the core acknowledges, and gets an
 ERROR while the core is in reset.
 
-The handshakes follow the Murphi model in ``model/murphi/handshake.m`` flop for flop. There is no reset round and no
-flop without a reset. ``hresetn`` is the asynchronous reset of ``u_ahb_reset_sync`` in ``clk``, whose output ``ahb_up``
-holds the core's ends cleared, and the core's synchronized reset does the same in ``hclk`` through ``u_core_reset_sync``
-and ``core_up``. Each side also takes the other side's synchronizer output into the first flop of a ``gsu_sync`` that
-only its own reset clears (``core_reset_ack`` in ``hclk``, ``ahb_reset_ack`` in ``clk``), so it learns that its own
-reset has reached the other side and been released there. A side links one edge after it is out of reset, the other
-side's reset is released and its acknowledge is high, so the toggle synchronizers have flushed what the other side
-cleared. The
-acknowledges of the bound and the clear travel in the core's snapshot, and the bound is resent after either reset. The
-rules are listed in the model's notes. The model assumes nothing about the clock ratio, but its faults arrive at the
-check stage, while the RTL records a fault one edge later. Unit tests found that with ``hclk`` faster than ``clk`` (700
-ps against 1 ns, with heavy jitter) a request taken just before an AHB reset reached the core can be recorded after the
-reset's clear. The specified clocks (2 ns against 1 ns) never show it.
+The handshakes follow the Murphi model in ``model/murphi/handshake.m`` flop for flop. There is no reset round, and every
+flop of the link is known after both resets. ``hresetn``, registered in ``hclk`` (``ahb_reset_n_q``), is the
+asynchronous reset of ``u_ahb_reset_sync`` in ``clk``, and the core's synchronized reset is that of
+``u_core_reset_sync`` in ``hclk``. Their outputs (``ahb_up``, ``core_up``) are cleared without a clock, so no logic
+reads them directly, as some flops could see the clear one edge before others. Each side reads the other's reset through
+a ``gsu_sync`` that its own reset clears (``ahb_running`` in ``clk``, ``core_running`` in ``hclk``), so all its flops
+apply that reset at the same edge, the third after it is asserted or the fourth. A second reset synchronizer behind each
+output (``u_ahb_release_sync``, ``u_core_release_sync``) rises two edges after it, once the running copy has been low,
+and the other side takes this release into its acknowledge (``core_reset_ack`` in ``hclk``, ``ahb_reset_ack`` in
+``clk``), which only its own reset clears. In ``hclk`` the acknowledge stays cleared for one edge after ``hresetn``
+rises, because the release falls only after the registered reset has gone through ``clk`` and back, on paths that the
+constraints bound to a few ns. A side therefore links again only after its reset has been applied on the other side and
+released there. It links one edge after it is out of reset, its running copy is high and its acknowledge is high, so the
+toggle synchronizers have flushed what the other side cleared. The acknowledges of the bound and the clear travel in the
+core's snapshot, and the bound is resent after either reset. The rules are listed in the model's notes. The model
+assumes nothing about the clock ratio, but its faults arrive at the check stage, while the RTL records a fault one edge
+later. Unit tests found that with ``hclk`` faster than ``clk`` (700 ps against 1 ns, with heavy jitter) a request taken
+just before an AHB reset reached the core can be recorded after the reset's clear. The specified clocks (2 ns against 1
+ns) never show it.
 
 Synchronizers are two-flop cells behind ``gsu_sync``, clock gates are ``ICGx*`` cells behind ``gsu_clock_gate`` with
 their test enable on ``scan_en``, and the SRAMs are behind ``gsu_sram_64x64`` and ``gsu_sram_128x64``.

@@ -24,12 +24,13 @@ module gsu_ahb
   output logic                  hreadyout,
   output logic [31:0]           hrdata,
   output logic                  hresp,
-  output logic                  core_up,
+  output logic                  ahb_reset_n,
+  output logic                  core_release,
   output logic                  bound_request,
   output logic [BOUND_BITS-1:0] bound_data,
   output logic                  clear_request,
   output logic                  snapshot_ack,
-  input  logic                  ahb_up,
+  input  logic                  ahb_release,
   input  logic                  snapshot_request,
   input  logic                  snapshot_bound_echo,
   input  logic                  snapshot_clear_echo,
@@ -55,6 +56,9 @@ module gsu_ahb
   localparam logic [9:0] OFFSET_STATUS = 10'h003;
 
   logic                  snapshot_toggle;
+  logic                  ahb_reset_n_q;
+  logic                  core_up;
+  logic                  core_running;
   logic                  core_reset_ack;
   logic                  settled_q;
   logic                  linked;
@@ -119,31 +123,57 @@ module gsu_ahb
     .q     (snapshot_toggle)
   );
 
+  // AHB reset to the core
+  // hresetn leaves hclk only as sampled here, so the core gets exactly the resets that our registers
+  // get, and the port needs no timing exception into clk.
+  always_ff @(posedge hclk) begin
+    ahb_reset_n_q <= hresetn;
+  end
+
+  assign ahb_reset_n = ahb_reset_n_q;
+
   // link to the core
-  // The core's reset reaches hclk through its own reset synchronizer, and ahb_up tells that our
-  // reset has reached the core and been released there. ahb_up enters only at the first flop of the
-  // acknowledge's synchronizer, so the acknowledge rises two edges after ahb_up rises. It is cleared
-  // by hresetn, so after our reset the link waits for a release seen later.
+  // The core's reset clears core_up at once, and our logic reads it only through core_running, so
+  // every flop here sees the core reset at the same edge. core_release, a second reset synchronizer
+  // behind core_up, rises two edges after core_up, by which time core_running has been low for at
+  // least one edge. The core waits for core_release, so it cannot link again before we have applied
+  // its reset. ahb_release is the same from the core, and only our own reset clears its synchronizer.
   gsu_reset_sync u_core_reset_sync (
     .clk         (hclk),
     .async_rst_n (core_rst_n),
     .sync_rst_n  (core_up)
   );
 
-  gsu_sync u_core_reset_ack_sync (
+  gsu_sync u_core_up_sync (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     (ahb_up),
+    .d     (core_up),
+    .q     (core_running)
+  );
+
+  gsu_reset_sync u_core_release_sync (
+    .clk         (hclk),
+    .async_rst_n (core_up),
+    .sync_rst_n  (core_release)
+  );
+
+  // ahb_release falls after the edge that first takes hresetn low, through paths into clk and back
+  // that the constraints bound only to a few ns. The acknowledge stays cleared one edge longer, so
+  // it never samples that fall.
+  gsu_sync u_core_reset_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn && ahb_reset_n_q),
+    .d     (ahb_release),
     .q     (core_reset_ack)
   );
 
   // The link comes up one edge after its conditions, so the snapshot synchronizer has flushed a
   // toggle that the core dropped in its reset.
   always_ff @(posedge hclk) begin
-    settled_q <= hresetn && core_up && core_reset_ack;
+    settled_q <= hresetn && core_running && core_reset_ack;
   end
 
-  assign linked = core_up && core_reset_ack && settled_q;
+  assign linked = core_running && core_reset_ack && settled_q;
 
   // handshake rules of one edge
   always_comb begin
@@ -185,7 +215,7 @@ module gsu_ahb
         copy_clear = 1'b1;
 
         // ERROR while the core is in reset, else wait for the link
-        if (!core_up && write_q != WRITE_NONE) begin
+        if (!core_running && write_q != WRITE_NONE) begin
           write_next = WRITE_NONE;
           launched_next = 1'b0;
           refuse = 1'b1;

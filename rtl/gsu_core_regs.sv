@@ -9,7 +9,7 @@ module gsu_core_regs
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  hresetn,
+  input  logic                  ahb_reset_n,
   input  logic                  scan_en,
   output logic [BOUND_BITS-1:0] bound,
   output logic                  core_ready,
@@ -18,12 +18,12 @@ module gsu_core_regs
   input  logic [TAG_BITS-1:0]   fault_tag,
   input  logic [INDEX_BITS-1:0] fault_index,
   input  logic                  conflict_inc,
-  input  logic                  core_up,
+  input  logic                  core_release,
   input  logic                  bound_request,
   input  logic [BOUND_BITS-1:0] bound_data,
   input  logic                  clear_request,
   input  logic                  snapshot_ack,
-  output logic                  ahb_up,
+  output logic                  ahb_release,
   output logic                  snapshot_request,
   output logic                  snapshot_bound_echo,
   output logic                  snapshot_clear_echo,
@@ -34,6 +34,8 @@ module gsu_core_regs
   output logic [31:0]           snapshot_count
 );
 
+  logic                  ahb_up;
+  logic                  ahb_running;
   logic                  ahb_reset_ack;
   logic                  settled_q;
   logic                  bound_toggle;
@@ -105,29 +107,43 @@ module gsu_core_regs
   );
 
   // link to hclk
-  // hresetn is asserted here at once through its own reset synchronizer, and core_up tells that our
-  // reset has reached hclk and been released there. core_up enters only at the first flop of the
-  // acknowledge's synchronizer, which our own reset clears. It falls only with our reset.
+  // The AHB reset clears ahb_up at once, and our logic reads it only through ahb_running.
+  // ahb_release rises two edges after ahb_up, once ahb_running has been low, so hclk cannot link
+  // again before we have applied its reset. core_release is the same from hclk. It falls only with
+  // our own reset, which clears its synchronizer at the same edge.
   gsu_reset_sync u_ahb_reset_sync (
     .clk         (clk),
-    .async_rst_n (hresetn),
+    .async_rst_n (ahb_reset_n),
     .sync_rst_n  (ahb_up)
+  );
+
+  gsu_sync u_ahb_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ahb_up),
+    .q     (ahb_running)
+  );
+
+  gsu_reset_sync u_ahb_release_sync (
+    .clk         (clk),
+    .async_rst_n (ahb_up),
+    .sync_rst_n  (ahb_release)
   );
 
   gsu_sync u_ahb_reset_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (core_up),
+    .d     (core_release),
     .q     (ahb_reset_ack)
   );
 
   // The link comes up one edge after its conditions, so the toggle synchronizers have flushed the
   // values that hclk dropped in its reset.
   always_ff @(posedge clk) begin
-    settled_q <= rst_n && ahb_up && ahb_reset_ack;
+    settled_q <= rst_n && ahb_running && ahb_reset_ack;
   end
 
-  assign linked = rst_n && ahb_up && ahb_reset_ack && settled_q;
+  assign linked = rst_n && ahb_running && ahb_reset_ack && settled_q;
 
   // handshake rules of one edge
   always_comb begin
@@ -150,7 +166,7 @@ module gsu_core_regs
       count_clear = 1'b1;
     end else begin
       // an AHB reset drops the record and the count when it arrives
-      if (!ahb_up) begin
+      if (!ahb_running) begin
         cleared = 1'b1;
         count_clear = 1'b1;
       end

@@ -27,14 +27,15 @@ module gsu_regs
 );
 
   // hclk to clk
-  logic                  core_up;
+  logic                  ahb_reset_n;
+  logic                  core_release;
   logic                  bound_request;
   logic [BOUND_BITS-1:0] bound_data;
   logic                  clear_request;
   logic                  snapshot_ack;
 
   // clk to hclk
-  logic                  ahb_up;
+  logic                  ahb_release;
   logic                  snapshot_request;
   logic                  snapshot_bound_echo;
   logic                  snapshot_clear_echo;
@@ -59,12 +60,13 @@ module gsu_regs
     .hreadyout            (hreadyout),
     .hrdata               (hrdata),
     .hresp                (hresp),
-    .core_up              (core_up),
+    .ahb_reset_n          (ahb_reset_n),
+    .core_release         (core_release),
     .bound_request        (bound_request),
     .bound_data           (bound_data),
     .clear_request        (clear_request),
     .snapshot_ack         (snapshot_ack),
-    .ahb_up               (ahb_up),
+    .ahb_release          (ahb_release),
     .snapshot_request     (snapshot_request),
     .snapshot_bound_echo  (snapshot_bound_echo),
     .snapshot_clear_echo  (snapshot_clear_echo),
@@ -78,7 +80,7 @@ module gsu_regs
   gsu_core_regs u_core (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .hresetn              (hresetn),
+    .ahb_reset_n          (ahb_reset_n),
     .scan_en              (scan_en),
     .bound                (bound),
     .core_ready           (core_ready),
@@ -87,12 +89,12 @@ module gsu_regs
     .fault_tag            (fault_tag),
     .fault_index          (fault_index),
     .conflict_inc         (conflict_inc),
-    .core_up              (core_up),
+    .core_release         (core_release),
     .bound_request        (bound_request),
     .bound_data           (bound_data),
     .clear_request        (clear_request),
     .snapshot_ack         (snapshot_ack),
-    .ahb_up               (ahb_up),
+    .ahb_release          (ahb_release),
     .snapshot_request     (snapshot_request),
     .snapshot_bound_echo  (snapshot_bound_echo),
     .snapshot_clear_echo  (snapshot_clear_echo),

@@ -54,13 +54,13 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode the core reset still reaches only its synchronizer"
 
-# Each domain's reset is the asynchronous reset of a gsu_reset_sync in the other domain. hresetn is
-# otherwise a synchronous input of hclk.
+# Each domain's reset is the asynchronous reset of a gsu_reset_sync in the other domain, hresetn as
+# sampled by an hclk register.
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
+from = ["u_regs.u_ahb.ahb_reset_n"]
 to = ["u_regs.u_core.u_ahb_reset_sync*"]
-reason = "the AHB reset is asserted in clk at once and released through gsu_reset_sync u_ahb_reset_sync"
+reason = "the AHB reset, registered in hclk, is asserted in clk at once and released through gsu_reset_sync u_ahb_reset_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -76,8 +76,8 @@ reason = "toggle requests and acknowledges, each through a gsu_sync two-flop syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_ahb.u_core_reset_sync.sync_rst_n", "u_regs.u_core.u_ahb_reset_sync.sync_rst_n"]
-reason = "each reset synchronizer's output enters the other domain only at the first flop of a gsu_sync two-flop synchronizer (u_regs.u_core.u_ahb_reset_ack_sync, u_regs.u_ahb.u_core_reset_ack_sync)"
+from = ["u_regs.u_ahb.u_core_release_sync.sync_rst_n", "u_regs.u_core.u_ahb_release_sync.sync_rst_n"]
+reason = "each release synchronizer's output enters the other domain only at the first flop of a gsu_sync (u_regs.u_core.u_ahb_reset_ack_sync, u_regs.u_ahb.u_core_reset_ack_sync)"
 
 [[crossing]]
 scheme = "qualified"

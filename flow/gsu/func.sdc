@@ -42,7 +42,7 @@ set east [get_ports {res_valid res_tag[*] res_lanes[*] res_fault res_data[*]}]
 set_output_delay {*}$core -max 450 $east
 set_output_delay {*}$core -min 0 $east
 
-# AHB-Lite, south edge, with hresetn as an input of hclk
+# AHB-Lite, south edge, with hresetn as a synchronous input of hclk
 set ahb_in [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set_input_delay {*}$fabric -max 1000 $ahb_in
 set_input_delay {*}$fabric -min 0 $ahb_in
@@ -55,12 +55,6 @@ set_output_delay {*}$fabric -min 0 $ahb_out
 # instead of a budget, and a hold check against a clock would mean nothing.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# AHB reset into clk
-# hresetn also clears the AHB reset synchronizer in clk, which has no clock relation to it, so the
-# path gets the same bound as rst_n and no hold check. It reaches no other clk register.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -clock clk]
-set_false_path -hold -from [get_ports hresetn] -to [all_registers -clock clk]
 
 # clock domain crossings
 # The two domains meet only at toggle handshakes, each through a gsu_sync pair, and at the data

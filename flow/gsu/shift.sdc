@@ -68,12 +68,6 @@ set_output_delay {*}$fabric -min 0 $ahb_out
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# AHB reset into clk
-# hresetn also clears the AHB reset synchronizer in clk, which has no clock relation to it, so the
-# path gets the same bound as rst_n and no hold check. It reaches no other clk register.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -clock clk]
-set_false_path -hold -from [get_ports hresetn] -to [all_registers -clock clk]
-
 # clock domain crossings
 # The two domains meet only at toggle handshakes, each through a gsu_sync pair, and at the data
 # that a handshake holds still. The functional bound stays in place here, and the clocks are

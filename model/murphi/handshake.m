@@ -16,6 +16,10 @@ const
   ACK_STAGES: 2;
   RELEASE_WAIT: 1;
 
+  -- 2 takes the acknowledge from the reset synchronizer that the receiving side reads, which lets
+  -- the other side link before that side has applied the reset
+  RELEASE_STAGES: 4;
+
 type
   value_t: 0..MAX_VALUE;
   write_t: enum { W_NONE, W_BOUND, W_CLEAR };
@@ -42,8 +46,12 @@ var
   -- hclk domain
   h_rstn: boolean;
   h_rstn_moved: boolean;
+  h_rstn_q: boolean;
   h_core_meta: boolean;
   h_core_up: boolean;
+  h_s_core_up: sync_t;
+  h_core_release_meta: boolean;
+  h_core_release: boolean;
   h_s_reset_ack: sync_t;
   h_settled: boolean;
   h_bound: value_t;
@@ -66,6 +74,9 @@ var
   c_r2: boolean;
   c_ahb_meta: boolean;
   c_ahb_up: boolean;
+  c_s_ahb_up: sync_t;
+  c_ahb_release_meta: boolean;
+  c_ahb_release: boolean;
   c_s_reset_ack: sync_t;
   c_settled: boolean;
   c_ready: boolean;
@@ -91,6 +102,10 @@ var
   -- the copy in hclk still has to be dropped for a core reset
   owes_reset: boolean;
 
+  -- each flop of the hclk copy of core_up holds a sample taken after the last core reset began
+  h_core_up_fresh1: boolean;
+  h_core_up_fresh2: boolean;
+
 -- register driving a synchronizer in the other domain
 procedure Drive(var source: boolean; var sync: sync_t; value: boolean);
 begin
@@ -110,6 +125,15 @@ begin
     sync.f1 := source;
   end;
   sync.recent := false;
+end;
+
+-- the fresh flags matter only until the copy is dropped for a core reset
+procedure SettleGhosts();
+begin
+  if !owes_reset & c_r2 then
+    h_core_up_fresh1 := false;
+    h_core_up_fresh2 := false;
+  end;
 end;
 
 procedure ClearFault(var entry: fault_t);
@@ -151,14 +175,33 @@ begin
   end;
 end;
 
+-- what each side sends back to tell that the other reset has been applied and released
+function AhbRelease(): boolean;
+begin
+  if RELEASE_STAGES = 2 then
+    return c_ahb_up;
+  else
+    return c_ahb_release;
+  end;
+end;
+
+function CoreRelease(): boolean;
+begin
+  if RELEASE_STAGES = 2 then
+    return h_core_up;
+  else
+    return h_core_release;
+  end;
+end;
+
 function HostLinked(): boolean;
 begin
-  return h_core_up & Acknowledge(h_s_reset_ack) & (h_settled | RELEASE_WAIT = 0);
+  return h_s_core_up.f2 & Acknowledge(h_s_reset_ack) & (h_settled | RELEASE_WAIT = 0);
 end;
 
 function CoreLinked(): boolean;
 begin
-  return c_r2 & c_ahb_up & Acknowledge(c_s_reset_ack) & (c_settled | RELEASE_WAIT = 0);
+  return c_r2 & c_s_ahb_up.f2 & Acknowledge(c_s_reset_ack) & (c_settled | RELEASE_WAIT = 0);
 end;
 
 function ResetAllowed(): boolean;
@@ -203,25 +246,27 @@ end;
 
 -- hclk edge
 -- action 0 is idle, 1 starts a FAULT clear, 2 and up a BOUND write of action - 2
-ruleset action: 0..MAX_VALUE + 2; m_snap: boolean; m_core: boolean; m_ack: boolean do
+ruleset action: 0..MAX_VALUE + 2; m_snap: boolean; m_core: boolean; m_ack: boolean; m_up: boolean do
 rule "hclk edge"
   (m_snap -> h_s_snap.recent) &
   (m_core -> alive_recent) &
-  (m_ack -> (h_s_reset_ack.recent & h_rstn)) &
+  (m_ack -> (h_s_reset_ack.recent & h_rstn & h_rstn_q)) &
+  (m_up -> (h_s_core_up.recent & h_rstn)) &
   (action != 0 -> (h_write = W_NONE & h_rstn)) &
   (action = 1 -> FAULTS = 1) &
   (action >= 2 -> BOUND_WRITES = 1)
 ==>
 var
   in_reset: boolean;
-  core_up: boolean;
+  core_running: boolean;
   snap_toggle: boolean;
   linked: boolean;
   bound_busy: boolean;
   clear_busy: boolean;
+  release: boolean;
 begin
   in_reset := !h_rstn;
-  core_up := h_core_up;
+  core_running := h_s_core_up.f2;
   snap_toggle := h_s_snap.f2;
   linked := HostLinked();
 
@@ -229,19 +274,18 @@ begin
     ClearHostEnds();
     h_bound := BOUND_RESET;
     EndWrite();
-    if !core_up then
-      owes_reset := false;
-    end;
+    owes_reset := false;
   else
 
+    -- a low core_running from before the core reset began does not drop the copy for it
     if !linked then
       ClearHostEnds();
-      if !core_up then
+      if !core_running & h_core_up_fresh2 then
         owes_reset := false;
       end;
 
       -- ERROR while the core is in reset, otherwise wait for the link
-      if !core_up & h_write != W_NONE then
+      if !core_running & h_write != W_NONE then
         EndWrite();
       else
         h_wlaunched := false;
@@ -303,10 +347,21 @@ begin
     end;
   end;
 
-  -- release wait, acknowledge synchronizer and core reset synchronizer
-  h_settled := h_rstn & h_core_up & Acknowledge(h_s_reset_ack);
-  SampleAcknowledge(h_s_reset_ack, c_ahb_up, m_ack, in_reset);
-  Drive(h_core_up, c_s_reset_ack, h_core_meta);
+  -- release wait, synchronizers of the core reset and its release, and the core reset synchronizers
+  h_settled := h_rstn & core_running & Acknowledge(h_s_reset_ack);
+  SampleAcknowledge(h_s_reset_ack, AhbRelease(), m_ack, in_reset | !h_rstn_q);
+  SampleAcknowledge(h_s_core_up, h_core_up, m_up, in_reset);
+  h_core_up_fresh2 := h_core_up_fresh1;
+  h_core_up_fresh1 := true;
+  release := CoreRelease();
+  if h_core_up then
+    h_core_release := h_core_release_meta;
+    h_core_release_meta := true;
+  end;
+  h_core_up := h_core_meta;
+  if CoreRelease() != release then
+    c_s_reset_ack.recent := true;
+  end;
   if alive_recent then
     h_core_meta := m_core;
   else
@@ -314,34 +369,57 @@ begin
   end;
   alive_recent := false;
 
+  -- hresetn as sampled, the asynchronous reset of the AHB reset synchronizer in clk, one edge
+  -- ahead of the end of the acknowledge's reset
+  if in_reset then
+    if c_ahb_up then
+      c_s_ahb_up.recent := true;
+    end;
+    if AhbRelease() then
+      h_s_reset_ack.recent := true;
+    end;
+    c_ahb_meta := false;
+    c_ahb_up := false;
+    c_ahb_release_meta := false;
+    c_ahb_release := false;
+    hresetn_recent := false;
+  elsif !h_rstn_q then
+    hresetn_recent := true;
+  end;
+  h_rstn_q := h_rstn;
+
   h_rstn_moved := false;
   Sample(h_s_snap, c_snap_req, m_snap);
   c_snap_recent := false;
+  SettleGhosts();
 end;
 end;
 
 -- clk edge
 -- a faulting request at the check stage
-ruleset fault: boolean; m_breq: boolean; m_clr: boolean; m_sack: boolean; m_ahb: boolean; m_ack: boolean do
+ruleset fault: boolean; m_breq: boolean; m_clr: boolean; m_sack: boolean; m_ahb: boolean; m_ack: boolean;
+        m_up: boolean do
 rule "clk edge"
   (m_breq -> c_s_breq.recent) &
   (m_clr -> c_s_clr.recent) &
   (m_sack -> c_s_sack.recent) &
   (m_ahb -> hresetn_recent) &
   (m_ack -> (c_s_reset_ack.recent & c_r2)) &
+  (m_up -> (c_s_ahb_up.recent & c_r2)) &
   (fault -> (c_r2 & FAULTS = 1))
 ==>
 var
   core_reset: boolean;
-  ahb_up: boolean;
+  ahb_running: boolean;
   bound_toggle: boolean;
   clear_toggle: boolean;
   ack_toggle: boolean;
   linked: boolean;
   cleared: boolean;
+  release: boolean;
 begin
   core_reset := !c_r2;
-  ahb_up := c_ahb_up;
+  ahb_running := c_s_ahb_up.f2;
   bound_toggle := c_s_breq.f2;
   clear_toggle := c_s_clr.f2;
   ack_toggle := c_s_sack.f2;
@@ -356,7 +434,7 @@ begin
 
     -- the AHB reset drops the record when it arrives
     cleared := false;
-    if !ahb_up then
+    if !ahb_running then
       MarkStale();
       ClearFault(c_fault);
       cleared := true;
@@ -400,14 +478,23 @@ begin
     end;
   end;
 
-  -- release wait, acknowledge synchronizer and both reset synchronizers
-  c_settled := c_r2 & c_ahb_up & Acknowledge(c_s_reset_ack);
-  SampleAcknowledge(c_s_reset_ack, h_core_up, m_ack, core_reset);
-  Drive(c_ahb_up, h_s_reset_ack, c_ahb_meta);
+  -- release wait, synchronizers of the AHB reset and its release, and the reset synchronizers
+  c_settled := c_r2 & ahb_running & Acknowledge(c_s_reset_ack);
+  SampleAcknowledge(c_s_reset_ack, CoreRelease(), m_ack, core_reset);
+  SampleAcknowledge(c_s_ahb_up, c_ahb_up, m_up, core_reset);
+  release := AhbRelease();
+  if c_ahb_up then
+    c_ahb_release := c_ahb_release_meta;
+    c_ahb_release_meta := true;
+  end;
+  c_ahb_up := c_ahb_meta;
+  if AhbRelease() != release then
+    h_s_reset_ack.recent := true;
+  end;
   if hresetn_recent then
     c_ahb_meta := m_ahb;
   else
-    c_ahb_meta := h_rstn;
+    c_ahb_meta := h_rstn_q;
   end;
   hresetn_recent := false;
 
@@ -421,11 +508,12 @@ begin
   Sample(c_s_clr, h_clr_req, m_clr);
   Sample(c_s_sack, h_snap_seen, m_sack);
   h_b_data_recent := false;
+  SettleGhosts();
 end;
 end;
 
 -- rst_n is asserted asynchronously and clears the core's release synchronizer, and through it the
--- core reset synchronizer in hclk
+-- core reset synchronizer in hclk and the release synchronizer behind that
 rule "rst_n falls"
   c_rst_n & ResetAllowed()
 ==>
@@ -435,7 +523,17 @@ begin
   c_r2 := false;
   alive_recent := false;
   h_core_meta := false;
-  Drive(h_core_up, c_s_reset_ack, false);
+  if h_core_up then
+    h_s_core_up.recent := true;
+  end;
+  if CoreRelease() then
+    c_s_reset_ack.recent := true;
+  end;
+  h_core_up := false;
+  h_core_release_meta := false;
+  h_core_release := false;
+  h_core_up_fresh1 := false;
+  h_core_up_fresh2 := false;
 end;
 
 rule "rst_n rises"
@@ -445,17 +543,13 @@ begin
   c_rst_n := true;
 end;
 
--- hresetn changes once at most between hclk edges, and its fall clears the AHB reset synchronizer
--- in clk at once
+-- hresetn changes once at most between hclk edges, and reaches clk only through the hclk edges
 rule "hresetn falls"
   h_rstn & !h_rstn_moved & ResetAllowed()
 ==>
 begin
   h_rstn := false;
   h_rstn_moved := true;
-  hresetn_recent := false;
-  c_ahb_meta := false;
-  Drive(c_ahb_up, h_s_reset_ack, false);
 end;
 
 rule "hresetn rises"
@@ -464,7 +558,6 @@ rule "hresetn rises"
 begin
   h_rstn := true;
   h_rstn_moved := true;
-  hresetn_recent := true;
 end;
 
 -- power-up with both resets asserted
@@ -472,8 +565,11 @@ startstate
 begin
   h_rstn := false;
   h_rstn_moved := true;
+  h_rstn_q := false;
   h_core_meta := false;
   h_core_up := false;
+  h_core_release_meta := false;
+  h_core_release := false;
   h_settled := false;
   h_bound := BOUND_RESET;
   h_dirty := true;
@@ -493,6 +589,8 @@ begin
   c_r2 := false;
   c_ahb_meta := false;
   c_ahb_up := false;
+  c_ahb_release_meta := false;
+  c_ahb_release := false;
   c_settled := false;
   c_ready := false;
   undefine c_bound;
@@ -523,12 +621,20 @@ begin
   c_s_reset_ack.f1 := false;
   c_s_reset_ack.f2 := false;
   c_s_reset_ack.recent := false;
+  h_s_core_up.f1 := false;
+  h_s_core_up.f2 := false;
+  h_s_core_up.recent := false;
+  c_s_ahb_up.f1 := false;
+  c_s_ahb_up.f2 := false;
+  c_s_ahb_up.recent := false;
 
   alive_recent := false;
   hresetn_recent := false;
   h_b_data_recent := false;
   c_snap_recent := false;
   owes_reset := false;
+  h_core_up_fresh1 := false;
+  h_core_up_fresh2 := false;
 end;
 
 -- properties
@@ -538,8 +644,8 @@ invariant "a ready core holds the bound that BOUND shows"
 invariant "STATUS[0] means the core holds BOUND"
   (HostLinked() & !h_dirty & h_b_req = h_b_ack & CoreLinked()) -> (c_ready & c_bound = h_bound);
 
--- hresetn reaches the core before the hclk edge that clears the copy, and while it is low FAULT
--- cannot be read
+-- the core can apply hresetn before the hclk edge that clears the copy, and while hresetn is low
+-- FAULT cannot be read
 invariant "FAULT never shows a record from before a completed clear or a reset"
   (h_copy.valid & h_copy.stale) -> (h_write = W_CLEAR | owes_reset | !h_rstn);
 

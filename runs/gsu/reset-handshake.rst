@@ -194,3 +194,86 @@ These netlists have no scan flops, chains or repair buffers, so ``xcheck_netlist
 built from this RTL. The changed plan has not been through a design review yet. The model lets every flop of a side
 see the asynchronous assertion of its synchronizer of the other reset at the same edge. In the gates that assertion
 can come close to an edge and reach some flops one edge before others, which none of these checks covers.
+
+Synchronized reset reads
+------------------------
+
+In the integrated A6 the core's logic read ``ahb_up`` and the ``hclk`` logic read ``core_up`` directly (``linked``,
+``refuse``, ``cleared``, ``count_clear``, clock gate enables and STATUS). Both are cleared without a clock of the
+reading domain, so an assertion close to an edge can reach some of these flops one edge before others. A testbench that
+delays ``core_up`` by 150 ps to part of the ``hclk`` logic, with the core reset 0.1 ns before an ``hclk`` edge while a
+BOUND write of 100 waits, shows both outcomes: with the delay on the link term the ERROR response keeps ``hresp`` high
+for three cycles, two of them with ``hreadyout`` low, and with the delay on the ERROR term the write ends OKAY and has
+no effect (BOUND and the core keep 0x1000).
+
+Each side now reads the other reset only through a ``gsu_sync`` of its own (``ahb_running``, ``core_running``), so the
+first flop of that synchronizer is the only flop that can see the clear near an edge. The model with the acknowledges
+still taken from ``ahb_up`` and ``core_up`` failed, because the other side could link again before the running copy
+had fallen. After a one-cycle ``hresetn`` pulse the core recorded a fault while ``ahb_running`` was still high, and
+``hclk`` linked and copied it before the core's clear (FAULT invariant, 515,235 states). A second ``gsu_reset_sync``
+behind each output, cleared by it, now gives the release that the other side acknowledges. It rises two edges after
+the output, when the running copy has been low for at least one edge.
+
+``hresetn`` itself no longer leaves ``hclk`` without a clock. ``set_max_delay`` on its path into ``clk`` counted the
+port's 1.0 ns input delay inside the bound and left 13.8 ps, and a bound of 2.0 ns fails the sign-off limit on the
+longest ``set_max_delay``::
+
+   FAIL  sdc          21 of 23 items passed, 71 s
+           fail limits/func: set_max_delay: 2 (at most 1)
+           fail limits/shift: set_max_delay: 2 (at most 1)
+
+An ``hclk`` register (``ahb_reset_n_q``, ``u_regs.u_ahb.ahb_reset_n`` in the netlist) now samples ``hresetn`` and
+clears ``u_ahb_reset_sync``, so the crossing starts at a register, the register-to-register bound covers it and both
+``hresetn`` exceptions are gone. A pulse that no ``hclk`` edge samples no longer reaches the core. The registered reset
+clears the release after the ``hclk`` edge, and the way back into ``hclk`` is bounded only per crossing, so the
+``hclk`` acknowledge stays cleared one edge longer (reset by ``hresetn && ahb_reset_n_q``). Without that, the model
+let the acknowledge sample the release's fall as still high and failed "bound acknowledge without a transfer" (288,222
+states). The link has 19 flops now: eight with an asynchronous reset in four reset synchronizers, eight in four
+``gsu_sync``, two that hold the link and the ``hresetn`` register, and every one is known after both resets.
+
+The model follows the RTL flop for flop. Two ghost flags record whether ``core_running`` holds a sample taken since the
+core reset began, because a low value left from an earlier AHB reset must not count as ``hclk`` having seen the core
+reset. The state space grew about twentyfold, so ``make model`` now lets a reset start only while both sides are linked
+(``OVERLAP`` 0) in the runs without BOUND writes and with both paths. Times are on a shared machine, with the threads
+given.
+
+=================================== ============ ============= ======= ===================================
+Run                                 States       Rules fired   Time    Result
+=================================== ============ ============= ======= ===================================
+no faults, invariants, 3 threads    3,313,076    16,914,448    52 s    no error
+no BOUND writes, invariants, 2      13,729,880   86,450,530    356 s   no error
+both paths, invariants, 2           over 33.6 M                800 s   stopped, undecided
+``make model``, 3 threads
+no faults, with liveness            3,313,076    16,914,448    206 s   no error
+no BOUND writes, OVERLAP 0          508,514      2,786,744     40 s    no error
+both paths, OVERLAP 0               2,688,786    15,836,773    248 s   no error
+broken variants, invariants, 2
+ACK_STAGES 1                        135,787      451,435       2 s     FAULT invariant
+RELEASE_WAIT 0                      76,177       241,151       1 s     bound taken that hclk does not offer
+RELEASE_STAGES 2                    515,235      1,757,647     7 s     FAULT invariant
+RELEASE_STAGES 2, no faults         131,087      460,451       2 s     bound taken that hclk does not offer
+=================================== ============ ============= ======= ===================================
+
+Directed testbenches of ``gsu_regs`` alone, run with Icarus on the old and the new RTL:
+
+=================================== ============================== ==================================
+Testbench                           Before                         After
+=================================== ============================== ==================================
+BOUND write, core reset, no delay   ERROR at 87 and 89 ns          ERROR at 91 and 93 ns
+``core_up`` late to the link term   ``hresp`` for three cycles     ERROR at 93 and 95 ns
+``core_up`` late to the ERROR term  OKAY, no effect                ERROR at 93 and 95 ns
+0.2 ns ``hresetn`` pulse            ``req_ready`` low 200 cycles   no effect, STATUS 1
+BOUND write in first cycle          ready with 100 at 92.5 ns      ready with 100 at 94.5 ns
+random resets, 20 seeds             pass                           pass
+=================================== ============================== ==================================
+
+In the new RTL the delay can only move the one flop that reads ``core_up``, so the two delayed runs are the same run
+one edge later. On the RTL the design and bench groups pass for both levels (14 of 14 and 15 of 15 for ``gsu``, 14 of
+14 and 14 of 14 for ``gsu_bank``), and ``scripts/xcheck.sh rtl`` passes (3,658 and 3,630 ``clk`` samples of
+``req_ready``, none unknown). A top synthesis on the partition's clock tree views passes the early run (sdc 23 of 23,
+constrained 19 of 19, exceptions 3 of 3, 15 exceptions). The crossing group on a configuration that names the
+synthesized database passes 12 of 13 items, with the reset entry from ``u_regs.u_ahb.ahb_reset_n`` and the
+synchroniser entry from the two release synchronizers. The failing item is the known ``unlisted/shift`` one for
+``scan_en`` into the ``hclk`` clock gates. ``scripts/xcheck.sh netlist`` on this top netlist and the synthesized
+partition passes with no unknown control output after either power-up order (3,658 and 3,630 ``clk`` samples of
+``req_ready``, 1,827 and 1,813 ``hclk`` samples of ``hreadyout``).

@@ -38,7 +38,8 @@ What the third run changed and gained:
 - The reset handshakes' loop flops are gone (`runs/gsu/reset-handshake.rst`). r14 carries the first version, and a
   review of it found an asynchronous reset reaching ordinary logic and the bound above (cases 36 to 40 in
   `doc/design_review.rst`). The RTL at the head of the repository carries the fixed version, which no layout has
-  been built from yet.
+  been built from yet, and whose own review left cases 41 (a fault from before a one-cycle `hresetn` can stay in
+  FAULT in a narrow phase window) and 42 (an abandoned BOUND write can still reach the core) open.
 
 Still open, besides every row of `signoff/pending`:
 
