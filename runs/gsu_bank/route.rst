@@ -532,3 +532,30 @@ for the estimate, and larger margins only added cells whose own wires then misse
 the full run. It can also repair hold under the shift constraints (``ECO_SHIFT_SDC``), which the partition's make
 fragment does not set yet. The misses of run 17
 are to be fixed before routing instead, where their cause is: nets that span the partition's width.
+
+Runs 18 and 19: the partition's misses at their cause
+-----------------------------------------------------
+
+Run 17's misses share one cause: nets that span the partition's width, which the placement estimate makes shorter
+and quicker than the routed wires. The synchronous ``rst_n`` gates the 16 lane selects of the read scatter, each of
+which reaches 64 bits across the width, scan_en reaches the select data gates' clones across it, and the lane
+selects carry 33 loads over 55 um. Run 18 (a clone of 3a778c6 with the changes of aaf0d36 except the shift-mode
+slew repair, six threads) gave the reset 300 ps of the cycle in place of 400 (the top's side is sized at 270 ps),
+kept two fifths of the slew limit in hand instead of one, repaired hold once more under the shift constraints, and
+let the router run to its own end:
+
+================================== ================================ ================================
+Sign-off item                      Run 17                           Run 18
+================================== ================================ ================================
+setup at SS                        -25.2 ps, 14 endpoints           +19.8 ps (rst_n into rsp_data[831])
+hold                               -6.5 ps at FF in shift mode      -3.1 ps at FF in both modes,
+                                                                    2 endpoints (a scan chain step)
+slew over 320 ps at SS             116 pins (379.8 ps on scan_en)   99 pins (451.5 ps on scan_en)
+router violations, shorts          4 after nine rounds, 2 shorts    0 after eight rounds (32.6 min), 0
+static drop                        0.558%                           0.558% (VSS), 0.40% (VDD)
+================================== ================================ ================================
+
+Its sign-off failed only on the port budget check, which still held the reset at 400 ps (now 300 in
+``signoff/gsu_bank.toml``), and on the pending rows that no longer matched a miss. The shift-mode hold pass found
+nothing, because the functional case analysis on scan_en stayed in force when the shift constraints were read, and
+the slew on scan_en grew. Run 19 therefore frees scan_en for that pass and repairs slew and capacitance there too.
