@@ -51,8 +51,9 @@ export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {27 40}
 
 # clock tree and later repair
-# Flat timing reads hold inside a partition a few ps worse than the partition alone.
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold inside a partition a few ps worse than the partition alone, and run 19
+# missed hold by 4.7 ps at FF on seven scan chain steps that placement parasitics put over 10 ps.
+export HOLD_SLACK_MARGIN = 20
 
 # Hold repair may use the delay cells, which the platform's list bars. With BUFx2 alone the
 # 1,463 hold endpoints took 2,997 buffers, most of them on the store data inputs along the pin

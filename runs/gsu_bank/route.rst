@@ -559,3 +559,19 @@ Its sign-off failed only on the port budget check, which still held the reset at
 ``signoff/gsu_bank.toml``), and on the pending rows that no longer matched a miss. The shift-mode hold pass found
 nothing, because the functional case analysis on scan_en stayed in force when the shift constraints were read, and
 the slew on scan_en grew. Run 19 therefore frees scan_en for that pass and repairs slew and capacitance there too.
+
+Run 19 (the clone with all of aaf0d36's partition settings, eight threads) freed scan_en for the shift-mode pass,
+which then repaired four more nets and one hold endpoint. Its sign-off passed every check but one, with the pending
+rows of run 17 left over (which fail once their checks pass)::
+
+   slack        setup +15.8 ps at SS (rst_n into the read scatter); hold -4.7 ps at FF in both modes, 7 of
+                6,876 endpoints, all scan chain steps (rsp_data[454] into the scan input of rsp_data[197])
+   electrical   no pin over the slew limit (worst 287.2 ps), none over capacitance
+   routing      no violation, 16,413 after round 0 and none after round 7 (25.1 minutes)
+   lvs          no short
+   drc, ir (0.558% on VSS, 0.40% on VDD), clocks, crossings, equiv, rtl, bench, gatesim, coverage, mutants,
+   power, sdc, constrained, exceptions, grid, placement, faults   pass
+
+1,561 hold cells take 4.93% of the cell area. The seven scan chain steps went through the repair after the tree with
+more than its 10 ps of hold margin on placement parasitics, and routed they miss by up to 4.7 ps, so the margin is
+20 ps from the next run (run 20).
