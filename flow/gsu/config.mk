@@ -87,6 +87,9 @@ export GSU_BANK_LIB = $(BANK_VIEWS)/gsu_bank_ss.lib
 export GSU_CLOCK_INPUTS = req_valid req_store req_tag* req_base* req_mask* req_index* st_valid st_data*
 export GSU_CLOCK_OUTPUTS = res_valid res_tag* res_lanes* res_fault res_data*
 export GSU_SDC = flow/gsu/func.sdc
+# r14's scan_en reached the store buffer gates' test enables at 6.42 ns of slew, unrepaired while scan_en is held at
+# 0, and its shift-mode hold missed by 85.4 ps. The repair after the tree also runs under these constraints.
+export GSU_SHIFT_SDC = flow/gsu/shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list {$(CTS_BUF_LIST)}
