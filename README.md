@@ -53,8 +53,9 @@ Still open, besides every row of `signoff/pending`:
   with the west arm 15 to 30 ps later than the east.
 - The repair after routing runs to its end but cannot close what it is for: the resizer judges its nets by its own
   estimate, which differs from the extracted wires by 20 to 60 ps (`runs/gsu_bank/route.rst`).
-- scan_en is not buffered by the repair after the tree, which runs with scan_en held at 0 (6.42 ns of slew at the
-  top's store buffer gates).
+- In r14 scan_en was not buffered by the repair after the tree, which ran with scan_en held at 0 (6.42 ns of slew at
+  the top's store buffer gates). That repair now also runs under the shift constraints, which fixed the partition's
+  scan_en slew in run 19 and has not yet run at the top.
 
 The figures in the table come from the third run unless the source says otherwise.
 
