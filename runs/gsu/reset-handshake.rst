@@ -277,3 +277,13 @@ synchroniser entry from the two release synchronizers. The failing item is the k
 ``scan_en`` into the ``hclk`` clock gates. ``scripts/xcheck.sh netlist`` on this top netlist and the synthesized
 partition passes with no unknown control output after either power-up order (3,658 and 3,630 ``clk`` samples of
 ``req_ready``, 1,827 and 1,813 ``hclk`` samples of ``hreadyout``).
+
+On a layout
+-----------
+
+r14 and partition run 17 are the first layouts with the reset link (the version of b49fd47). The four-state check
+of their final netlists (``scripts/xcheck.sh netlist``) reached its 1,800 s limit in the first power-up order before
+it printed a verdict, so it has no result. The same compiled bench, started by hand with a limit of 6,000 s for both
+power-up orders beside the rest of the run's work, had printed nothing more after an hour. Whether the simulation is
+slow or caught in a loop of zero-delay events was not found. The check on synthesized netlists, without scan flops
+or repair buffers, took 3 minutes and passed.
