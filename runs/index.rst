@@ -46,6 +46,7 @@ gsu       q-lying    global route     n/a       n/a       n/a         9,480     
 gsu_bank  eco-17     repair, route    -37.0     -407      +10.0       n/a           0         run 17's routed database
 gsu_bank  18         GDS, sign-off    +19.8     0         -3.1 (FF)   0             0         3,226 / 5,473
 gsu_bank  19         GDS, sign-off    +15.8     0         -4.7 (FF)   0             0         3,229 / 5,476
+gsu_bank  20         SIGNOFF PASS     +2.3      0         +9.6        0             0         3,292 / 5,539
 gsu       r14        GDS, sign-off    -413.7    -77,230   -85.4       4,829         14,075    6,304 / 7,474
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
@@ -81,5 +82,6 @@ detailed routing, and r14 is the same top built again at b49fd47 with the new re
 count after two rounds). Trials q-east and q-lying moved the queue SRAMs
 (``runs/gsu/top-route.rst``), and eco-17 is the repair after routing on run 17's routed database
 (``runs/gsu_bank/route.rst``).
-Runs 18 and 19 are the partition alone in a clone of the repository, with the settings of aaf0d36 (run 18 at six
-threads and without the shift-mode slew repair), each taken to sign-off (``runs/gsu_bank/route.rst``).
+Runs 18 to 20 are the partition alone in a clone of the repository, with the settings of aaf0d36 (run 18 at six
+threads and without the shift-mode slew repair) and run 20 with the hold margin of 4ad30be, each taken to sign-off
+(``runs/gsu_bank/route.rst``).

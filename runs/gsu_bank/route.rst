@@ -575,3 +575,18 @@ rows of run 17 left over (which fail once their checks pass)::
 1,561 hold cells take 4.93% of the cell area. The seven scan chain steps went through the repair after the tree with
 more than its 10 ps of hold margin on placement parasitics, and routed they miss by up to 4.7 ps, so the margin is
 20 ps from the next run (run 20).
+
+Run 20 repeated run 19 with the hold margin at 20 ps (the partition settings of 4ad30be, in the same clone, eight
+threads, from the tree step). The final database holds 2,183 hold cells, 6.76% of the cell area (run 19: 1,561 and
+4.93%), the router went from 16,478 violations after round 0 to none after round 7, and the partition's sign-off
+ended in SIGNOFF PASS, 29 groups passing::
+
+   slack        setup +2.3 ps at SS, hold +9.6 ps, 36 of 36 items
+   electrical   13 of 13, routing 6 of 6, lvs 7 of 7, drc 3 of 3
+   ir           0.558% on VSS and 0.40% on VDD against 0.75%
+   SIGNOFF PASS gsu_bank: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The lock group was not applicable in the clone, because the clone lies outside the folder that holds the locked
+limits; the limits it read are the committed copies. This is the partition's first SIGNOFF PASS. It was not part of
+a full run, so the top has not yet been built or signed off on it.
+

@@ -17,7 +17,7 @@ the west partitions, whose own wiring stays on M1 to M5. The routed partition al
 
 ## Status
 
-Nothing is signed off. The last full run is the third, `make signoff` at cd103cf on the layouts of 3a778c6
+The partition alone passed sign-off in run 20, outside a full run; the design is not signed off. The last full run is the third, `make signoff` at cd103cf on the layouts of 3a778c6
 (partition run 17) and b49fd47 (top run r14): the partition ended in SIGNOFF OPEN with every miss listed, and the top
 in SIGNOFF FAIL, on a constraint of the new reset link (recovery -221.7 ps from `hresetn`), two pending rows whose
 checks now pass and a bump list left from an older die, which the commit after the run removed and renewed. Every
@@ -33,8 +33,10 @@ What the third run changed and gained:
 - The partition is 130.896 um wide, a multiple of the pin track pitch, so the channel is 9.072 um again.
 - After the full run, the partition alone was run twice more in a clone (runs 18 and 19) with the reset budget at
   300 ps, more slew margin, a repair pass under the shift constraints and the router to its own end. Run 19's
-  sign-off passed every check but hold, which misses by 4.7 ps at FF on seven scan chain steps; the hold margin is now
-  20 ps, which no full run has used yet (`runs/gsu_bank/route.rst`).
+  sign-off passed every check but hold, which missed by 4.7 ps at FF on seven scan chain steps. With the hold margin
+  at 20 ps, run 20 ended in SIGNOFF PASS (setup +2.3 ps, hold +9.6 ps, no router violation, no short): the
+  partition's first. It ran outside a full run, so the top has not been built or signed off on it yet
+  (`runs/gsu_bank/route.rst`).
 - Clock gate clones take compact groups and the partition balances its own registers. At r14's tree step the
   registers of both levels lie within 90.2 ps on placement parasitics; routed, the skew over both levels is 151.3 ps at
   SS (319.2 ps in r11), and sign-off's port skew fell from 168.6 to 67.1 ps (`runs/gsu/clock.rst`).
@@ -61,8 +63,8 @@ The figures in the table come from the third run unless the source says otherwis
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns | partition +15.8 ps (run 19; -25.2 ps in run 17); top -413.7 ps (1,482 endpoints, the bound compare); flat -413.7 ps in the spine, -199.4 ps into a partition's store data register | partition sign-off runs 19 and 17, top sign-off r14, flat timing on r14 with run 17 |
-| Hold at every corner | 0 ps | partition -4.7 ps at FF (7 scan chain steps, run 19; -6.5 ps in run 17); top -57.3 ps at SS in functional mode, -85.4 ps at SS in shift mode; flat -66.5 and -94.6 ps at the store buffer and broadcast inputs | same |
+| Core clock at SS, 5% OCV | 1.0 ns | partition +2.3 ps (run 20; -25.2 ps in run 17); top -413.7 ps (1,482 endpoints, the bound compare); flat -413.7 ps in the spine, -199.4 ps into a partition's store data register | partition sign-off runs 20 and 17, top sign-off r14, flat timing on r14 with run 17 |
+| Hold at every corner | 0 ps | partition +9.6 ps (run 20; -6.5 ps at FF in run 17); top -57.3 ps at SS in functional mode, -85.4 ps at SS in shift mode; flat -66.5 and -94.6 ps at the store buffer and broadcast inputs | same |
 | Load latency, queue empty, no conflict | at most 18 cycles | 16 cycles | bench `workload`, top sign-off r14 |
 | Throughput with no bank conflict | 1 request per cycle | 1.00 cycles per request | bench `workload` |
 | Excess issue cycles over the busiest bank's lines | 0 | 0 | bench `workload` |
@@ -76,9 +78,9 @@ The figures in the table come from the third run unless the source says otherwis
 | Hold buffer area | under 10% of cell area a level | partition 5.31% (1,682 cells), top 3.42% (2,118) | same |
 | Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.558%, top 1.605%, sum 2.162% | sign-off of run 17 and r14 |
 | H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 34.1 ps apart at SS (26.5 at FF), insertion 745.0 ps at SS (467.1 at FF), skew 151.3 ps at SS (100.9 at FF) | flat timing on r14 with run 17 |
-| Detailed routing | no violation | partition none (run 19; 4 after nine rounds in run 17); top 14,075 after two rounds (r14) | run records |
+| Detailed routing | no violation | partition none (runs 18 to 20; 4 after nine rounds in run 17); top 14,075 after two rounds (r14) | run records |
 | Global route overflow | 0 | partition 0 (run 17); top 4,829 (r14) | run records |
-| Sign-off | SIGNOFF PASS at every level | partition OPEN (run 17), one miss left in run 19; top FAIL (r14); misses in `signoff/pending` | sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | partition PASS in run 20 (outside a full run), OPEN in run 17; top FAIL (r14); misses in `signoff/pending` | sign-off runs |
 
 `LINE_ELEMS` is 8: with 4 the partition has 15,563 cells at synthesis against 19,639, further from the planned 26,000.
 
