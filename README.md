@@ -17,12 +17,12 @@ the west partitions, whose own wiring stays on M1 to M5. The routed partition al
 
 ## Status
 
-The partition alone passed sign-off in run 20, outside a full run; the design is not signed off. The last full run is the third, `make signoff` at cd103cf on the layouts of 3a778c6
-(partition run 17) and b49fd47 (top run r14): the partition ended in SIGNOFF OPEN with every miss listed, and the top
-in SIGNOFF FAIL, on a constraint of the new reset link (recovery -221.7 ps from `hresetn`), two pending rows whose
-checks now pass and a bump list left from an older die, which the commit after the run removed and renewed. Every
-other miss is in `signoff/pending`, and a design with open items is not signed off. The run ended 34 passed and
-1 failed, and built the hand-off views.
+The partition alone passed sign-off in run 20, outside a full run; the design is not signed off. The last full run is
+the third, `make signoff` at cd103cf on the layouts of 3a778c6 (partition run 17) and b49fd47 (top run r14): the
+partition ended in SIGNOFF OPEN with every miss listed, and the top in SIGNOFF FAIL, on a constraint of the new reset
+link (recovery -221.7 ps from `hresetn`), two pending rows whose checks now pass and a bump list left from an older
+die, which the commit after the run removed and renewed. Every other miss is in `signoff/pending`, and a design with
+open items is not signed off. The run ended 34 passed and 1 failed, and built the hand-off views.
 
 What the third run changed and gained:
 
