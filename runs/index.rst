@@ -55,6 +55,7 @@ gsu_bank  21         SIGNOFF PASS     +2.3      0         +9.6        0         
 gsu       r15        GDS, sign-off    -582.1    -187,100  -98.1       391           404       6,347 / 7,517
 gsu_bank  22         sign-off         +4.6      0         +18.2       0             0         3,282 / 5,529
 gsu       lvt        global route     -19.0     -495      +4.6 (tree) 347           not run   r15's placement
+gsu       htree-pre  H-tree route     n/a       n/a       n/a         n/a           not run   13 nets held, lvt's tree
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are

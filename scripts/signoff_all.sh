@@ -88,7 +88,8 @@ top() {
     top_stage top-cts top-place $top_results/4_cts.odb flow/gsu/clock.tcl flow/gsu/htree.tcl \
         flow/lib/clock_report.tcl flow/lib/clock_balance.tcl flow/lib/macro_clocks.tcl flow/lib/clone_clock_gates.tcl \
         flow/lib/post_cts.tcl -- make top-cts $tree_views || return
-    top_stage top-route top-cts $top_results/5_route.odb flow/gsu/global_route.tcl flow/lib/global_route.tcl -- \
+    top_stage top-route top-cts $top_results/5_route.odb flow/gsu/global_route.tcl flow/gsu/htree_route.tcl \
+        flow/gsu/detail_route_post.tcl flow/lib/global_route.tcl -- \
         make top-route $tree_views || return
     while [ ! -e "$run_dir/bank-finish.done" ]; do
         [ -e "$run_dir/partition.counts" ] && { echo "top-finish: the partition has no GDS"; return 1; }

@@ -117,6 +117,9 @@ export GSU_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/gsu/global_route.tcl
+# The H-tree is routed and held as special nets ahead of the global route (htree_route.tcl), and
+# made ordinary nets again after the detailed route.
+export POST_DETAIL_ROUTE_TCL = flow/gsu/detail_route_post.tcl
 # The kit has no antenna rules and no diode cell, and on a congested route the repair's own
 # incremental route dropped every route (EST-0005 in run r6).
 export SKIP_ANTENNA_REPAIR = 1

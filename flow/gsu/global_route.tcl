@@ -79,3 +79,5 @@ foreach via [$tech getVias] {
   dict set named [$bottom getName] [$via getName]
 }
 utl::info FLW 42 "global router default vias [dict values $named], none up from [dict keys $over_blocks]"
+
+source flow/gsu/htree_route.tcl

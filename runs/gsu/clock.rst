@@ -196,3 +196,34 @@ failing flat item traces back to it: the west partitions and the west half of th
 late, so the boundary paths from the west spine into the east partitions lose that much (-607.5 ps at SS into
 ``u_bank1``'s store data registers). The fix is the plan's own: lay the H-tree's wires down on M6 and M7 and fix them
 before the signal route, with the LVT buffers of the trials above.
+
+H-tree routed ahead of the signal route
+---------------------------------------
+
+``flow/gsu/htree_route.tcl`` now runs at the start of the top's global route stage. It gives the 13 H-tree nets
+(``clk`` to the root buffer and every net that an H-tree buffer drives) straight guides on M6 and M7 with a stack of
+guides at each pin, and the detailed router routes them while no other net has a guide. The nets are then marked
+special, so the global router leaves them out and the detailed router takes their wires as fixed shapes, because
+fixed wire status alone does not stop the router from moving them. ``flow/gsu/detail_route_post.tcl`` makes them
+ordinary nets again after the detailed route, with the same wires, for extraction and sign-off.
+
+Trial htree-pre ran the script on the tree database of trial lvt (r15's placement, LVT clock cells) with 8 threads,
+in 282 s, most of it the router's pin access. The held wires, read back from the saved database:
+
+=============================== ===================================== =====================
+Net                             Wire                                  r15 (routed)
+=============================== ===================================== =====================
+``htree_root_clk`` (trunk)      102.1 um M7, 1.4 um below             n/a
+``htree_centre_clk`` (arms)     144.9 um M6 for a 138 um span         408.4 um (M6, M7)
+partition leaves                24.4 to 25.0 um M7 (``u_bank2`` also
+                                5.0 um M6), ``u_bank0`` 24.5 um M3
+                                and 4.7 um M4
+spine taps                      30.8 to 41.1 um M6
+=============================== ===================================== =====================
+
+Only ``u_bank0``'s leaf left M7. It went down to M3 beside the partition's pin, which costs that leaf a few
+picoseconds of wire resistance against the other three; the cause has not been traced. Not yet run: the global and
+detailed route of the whole top with the held nets, and flat timing on them. The timing graph in the same session
+as the marking crashed once in a probe's own arrival report after a parasitics read (signal 11 in
+``get_property arrival_max_rise``), and with the nets special the placement estimate gives them no wire, so tap
+arrivals read in the global route stage are without the H-tree's wire. Both are to be checked in the next top route.
