@@ -37,7 +37,7 @@ define WRITE_BANK_VIEWS
 	mkdir -p $(2)
 	for corner in SS TT FF; do \
 	  GSU_VIEWS=1 VIEW_CORNER=$$corner VIEW_ABSTRACT=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_OBSTRUCT="M1 M2 M3 M4 M5" \
-	  VIEW_FLOW_OBSTRUCT="M5 0.54" VIEW_FLOW_SUPPLY_PIECE=5.4 VIEW_DATABASE=$(1) VIEW_SDC=flow/gsu_bank/func.sdc VIEW_DIR=$(2) \
+	  VIEW_FLOW_OBSTRUCT="M5 0.54" VIEW_SUPPLY_PIECE=5.4 VIEW_DATABASE=$(1) VIEW_SDC=flow/gsu_bank/func.sdc VIEW_DIR=$(2) \
 	  VIEW_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	  openroad -no_init -no_splash -threads 4 -exit flow/lib/write_views.tcl \
 	    > $(2)/write_views_$$corner.log 2>&1 \

@@ -117,6 +117,53 @@ if {$::env(VIEW_ABSTRACT)} {
     close $channel
   }
 
+  # The grid analysis puts a block's current on the middle of each supply pin shape: with one
+  # shape a strap, 100 of a partition's 119 mA went up through one 20 um band across its middle
+  # (run r6), and r15's top read 9.57% of drop at the middle of the south partitions. The straps
+  # are written as abutting pieces of VIEW_SUPPLY_PIECE um, so that the current is spread along
+  # them as the partition's own rails draw it. The pieces cover exactly the strap.
+  if {[info exists ::env(VIEW_SUPPLY_PIECE)]} {
+    set piece $::env(VIEW_SUPPLY_PIECE)
+    set channel [open $view_dir/$design.lef]
+    set pins [read $channel]
+    close $channel
+    foreach supply {VDD VSS} {
+      set start [string first "  PIN $supply\n" $pins]
+      set end [string first "  END $supply\n" $pins $start]
+      if {$start < 0 || $end < 0} {
+        utl::error FLW 31 "no $supply pin in the abstract"
+      }
+      set pieces {}
+      set split 0
+      foreach line [split [string range $pins $start [expr {$end - 1}]] "\n"] {
+        if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+          set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+          set low [expr {$vertical ? $y0 : $x0}]
+          set high [expr {$vertical ? $y1 : $x1}]
+          while {$low < $high - 1e-6} {
+            set next [expr {min($low + $piece, $high)}]
+            if {$vertical} {
+              lappend pieces [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 $low $x1 $next]
+            } else {
+              lappend pieces [format "%sRECT  %.3f %s %.3f %s ;" $indent $low $y0 $next $y1]
+            }
+            set low $next
+          }
+          incr split
+        } else {
+          lappend pieces $line
+        }
+      }
+      if {$split == 0} {
+        utl::error FLW 34 "$supply has no shape to write in pieces"
+      }
+      set pins [string replace $pins $start [expr {$end - 1}] "[join $pieces "\n"]"]
+    }
+    set channel [open $view_dir/$design.lef w]
+    puts -nonewline $channel $pins
+    close $channel
+  }
+
   # The global router derates the layer above a block's top obstruction by 40% (M6 over the
   # partitions in run r6), so the parent's own flow reads a copy whose top layer is obstructed only
   # along the pin edge. The parent blocks the rest of that layer itself.
@@ -133,41 +180,6 @@ if {$::env(VIEW_ABSTRACT)} {
       utl::error FLW 30 "no single $top_layer obstruction in the abstract"
     }
     set pins [string range $text 0 [expr {$obstruction - 1}]]
-
-    # The grid analysis puts a block's current on the middle of each supply pin shape: with one
-    # shape a strap, 100 of a partition's 119 mA went up through one 20 um band across its middle.
-    # The straps are written as abutting pieces, so that the current is spread along them as the
-    # partition's own rails draw it.
-    if {[info exists ::env(VIEW_FLOW_SUPPLY_PIECE)]} {
-      set piece $::env(VIEW_FLOW_SUPPLY_PIECE)
-      foreach supply {VDD VSS} {
-        set start [string first "  PIN $supply\n" $pins]
-        set end [string first "  END $supply\n" $pins $start]
-        if {$start < 0 || $end < 0} {
-          utl::error FLW 31 "no $supply pin in the abstract"
-        }
-        set pieces {}
-        foreach line [split [string range $pins $start [expr {$end - 1}]] "\n"] {
-          if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-            set vertical [expr {$y1 - $y0 > $x1 - $x0}]
-            set low [expr {$vertical ? $y0 : $x0}]
-            set high [expr {$vertical ? $y1 : $x1}]
-            while {$low < $high - 1e-6} {
-              set next [expr {min($low + $piece, $high)}]
-              if {$vertical} {
-                lappend pieces [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 $low $x1 $next]
-              } else {
-                lappend pieces [format "%sRECT  %.3f %s %.3f %s ;" $indent $low $y0 $next $y1]
-              }
-              set low $next
-            }
-          } else {
-            lappend pieces $line
-          }
-        }
-        set pins [string replace $pins $start [expr {$end - 1}] "[join $pieces "\n"]"]
-      }
-    }
 
     set channel [open $view_dir/${design}_flow.lef w]
     puts -nonewline $channel "$pins$changed"
