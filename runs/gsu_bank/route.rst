@@ -631,3 +631,18 @@ static drop                    0.558%           0.558%
 ============================== ================ ================
 
 The partition's clock latency at SS is now within the 250 ps that the plan gives it, and nothing else got worse.
+
+Run 23: the fifth full run
+--------------------------
+
+Run 23 is the partition of ``make signoff`` at 1240489, the first full run with the LVT clock cells. Its stages
+through the tree were those of be23d7e (the restart at 1240489 found them current), and only the views changed with
+the restart, which now write the supply straps in pieces (``runs/gsu/top-route.rst``). The router ended with no
+violation after its seventh round, the route stage took 1,723 s at eight threads beside the top, and sign-off took
+570 s::
+
+   SIGNOFF PASS gsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every figure equals run 22's: setup +4.6 ps at SS, hold +18.2 ps, clock latency 201.0 ps, clock skew 56.8 ps, port
+skew 36.9 ps, clock slew 27.9 ps, cell area 3,282.2 um2 and static drop 0.558%, so the flow repeats at a fixed
+thread count from the same placement.
