@@ -56,6 +56,8 @@ gsu       r15        GDS, sign-off    -582.1    -187,100  -98.1       391       
 gsu_bank  22         sign-off         +4.6      0         +18.2       0             0         3,282 / 5,529
 gsu       lvt        global route     -19.0     -495      +4.6 (tree) 347           not run   r15's placement
 gsu       htree-pre  H-tree route     n/a       n/a       n/a         n/a           not run   13 nets held, lvt's tree
+gsu_bank  23         GDS, sign-off    +4.6      0         +18.2 (FF)  0             0         3,282 / 5,529
+gsu       r16        detailed route   -3.0      -18.7     +4.2 (tree) 355           461       stopped: H-tree wires lost
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are
@@ -102,4 +104,8 @@ The run ended 35 passed and 2 failed, 4 h 2 min after its restart (4 h 41 min af
 groups passed but record, which compared against the clone's older figures), and trial lvt the top's tree step and
 global route on r15's placement with LVT clock cells and run 22's tree views, its slack from the tree step
 (``runs/gsu/clock.rst``, ``runs/gsu_bank/route.rst``).
-
+Run 23 and r16 are the fifth full run, ``make signoff`` at 1240489 (restarted from be23d7e), with the LVT clock cells
+and the H-tree held before the signal route. Run 23's figures come from its sign-off run. r16's slack is the tree
+step's, its DRC column the router's count after six rounds. Its route stage stopped after the detailed route because
+the router had dropped the held H-tree wires, so r16 has no routed database, sign-off or flat timing
+(``runs/gsu/top-route.rst``).

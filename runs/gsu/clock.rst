@@ -227,3 +227,10 @@ detailed route of the whole top with the held nets, and flat timing on them. The
 as the marking crashed once in a probe's own arrival report after a parasitics read (signal 11 in
 ``get_property arrival_max_rise``), and with the nets special the placement estimate gives them no wire, so tap
 arrivals read in the global route stage are without the H-tree's wire. Both are to be checked in the next top route.
+
+In the fifth full run (r16, ``runs/gsu/top-route.rst``) the held nets came through the global route unchanged and
+without a crash, but the detailed route lost them: the router drops the routing of a special net when it writes its
+result, and the check that every net is routed then stopped the stage once ``detail_route_post.tcl`` had made them
+ordinary nets again. A probe on trial htree-pre's database showed the same with one round on one other net. Holding
+the H-tree therefore still needs a step after the detailed route that lays the saved wires again, and the tap
+arrivals of a routed top with held H-tree wires are not yet measured.
