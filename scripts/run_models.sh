@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
-build=${MODEL_DIR:-/var/cache/gsu-build/model}
+build=${MODEL_DIR:-$root/build/model}
 limit=300
 threads=${MODEL_THREADS:-4}
 
