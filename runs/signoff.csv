@@ -18,15 +18,15 @@ gsu,wire_length_um,1.29586e+06
 gsu_bank,bench_conflict_excess_cycles,0
 gsu_bank,bench_load_latency_cycles,16
 gsu_bank,bench_stream_cycles_per_request,1
-gsu_bank,cell_area_um2,3292.47
+gsu_bank,cell_area_um2,3282.19
 gsu_bank,core_area_um2,9954.29
 gsu_bank,die_area_um2,10178.5
 gsu_bank,excepted_endpoints,0
 gsu_bank,exceptions,1
-gsu_bank,hold_slack_ns,0.00957
+gsu_bank,hold_slack_ns,0.018162
 gsu_bank,period_ns,1
-gsu_bank,power_mw,83.7329
-gsu_bank,setup_slack_ns,0.002301
+gsu_bank,power_mw,83.6561
+gsu_bank,setup_slack_ns,0.0046
 gsu_bank,synth_cells,21338
 gsu_bank,timed_endpoints,18776
-gsu_bank,wire_length_um,218992
+gsu_bank,wire_length_um,218191
