@@ -69,13 +69,30 @@ xcheck:
 xcheck-netlist:
 	bash scripts/xcheck.sh netlist
 
+# FAULT after a one-cycle hresetn, as built and with the fall of ahb_up reaching ahb_running 0.1 ns late
+reset-link:
+	mkdir -p $(BUILD)/reset-link
+	iverilog -g2012 -s gsu_reset_link_tb -o $(BUILD)/reset-link/bench.vvp tb/gsu_reset_link_tb.sv \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('designs/gsu.json'))['files']))") \
+	  rtl/macros/fakeregfile_64x64.v rtl/macros/fakeregfile_128x64.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  > $(BUILD)/reset-link/compile.log 2>&1 || { grep -v "sorry: ifnone" $(BUILD)/reset-link/compile.log; exit 1; }
+	status=0; \
+	for delay in 0 0.1; do \
+	  log=$(BUILD)/reset-link/delay_$$delay.log; \
+	  vvp -n $(BUILD)/reset-link/bench.vvp +fall_delay_ns=$$delay > $$log 2>&1; \
+	  grep -E "^(ERROR|BENCH)" $$log; \
+	  grep -q "^BENCH PASS" $$log || status=1; \
+	done; \
+	exit $$status
+
 check-targets:
 	bash scripts/check_targets.sh $(BUILD)/targets
 
 check-targets-bank:
 	bash scripts/check_targets.sh $(BUILD)/targets-bank --only gsu_bank
 
-.PHONY: signoff flat-timing scan-shift xcheck xcheck-netlist check-targets check-targets-bank
+.PHONY: signoff flat-timing scan-shift xcheck xcheck-netlist reset-link check-targets check-targets-bank
 
 # hand-off views of both levels
 # Every view is written from the final database of its level, and the SPEF and the clock arrivals

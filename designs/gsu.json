@@ -49,7 +49,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=abandoned_bound"
     ]
   },
   "spec": "doc/interface.rst",

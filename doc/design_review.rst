@@ -384,16 +384,25 @@ with STA on a synthesized netlist and RTL benches of the register block.
        synchronizer's output reaches its synchronized copy later than its release, the record is cleared for only 3
        edges, and a fault from before the reset stays in FAULT (a bench with 0.1 ns added on that path).
      - medium
-     - The core also drops and clears its record at every edge with ``req_ready`` low, and the interface says that
-       faults of requests accepted before ``req_ready`` falls are not recorded.
-     - Open. Needs a bench with a delay on that path or a gate-level run with delays, and the model.
+     - The core keeps its record cleared for as long as the link is down, not only while its copy of the reset is
+       low, and the interface now says that FAULT never shows the fault of a request accepted before ``req_ready``
+       falls (the rule that the bench's ``ahb_reset`` run already assumed). A one-cycle ``hresetn`` now clears the
+       record at 5 edges, or 4 when the fall reaches the copy late, and the last fault arrives at the last of them.
+       The review of the change also found the conflict count unspecified while the reset is applied, and the
+       interface now gives the edges at which it stays at zero.
+     - ``make reset-link`` (Icarus, in CI and the full run, the fall of ``ahb_up`` into its ``clk`` copy delayed by 0
+       and 0.1 ns, ten reset phases each): 10 of 10 pass at both delays, and 5 of 10 failed at 0.1 ns before the
+       change. The conflict count's window is not tested by a bench.
    * - 42
      - A BOUND write abandoned by ``hresetn`` can still reach the core, which then checks requests against it for
        up to about two ``clk`` edges after the reset edge, where the interface says they see the old bound.
      - low
      - The interface states it. A toggle already in flight cannot be recalled.
-     - Interface text fixed. Seen in the review simulation of case 43 (two requests checked against the abandoned
-       value). Open: a directed bench case with the write launched one ``hclk`` edge before the reset.
+     - Bench run ``abandoned_bound``: BOUND writes with ``hresetn`` low at one ``hclk`` edge 1 to 7 edges after the
+       write starts, in both directions and three rounds (42 steps, a load accepted at every ``clk`` edge). It passes.
+       With the toggle launched one ``hclk`` edge before the reset, loads met the abandoned value up to the fourth
+       ``clk`` edge after the reset edge, the last one with ``req_ready`` high, which the interface allows, and every
+       load after ``req_ready`` rose met 0x1000.
    * - 43
      - The bound compare reads a copy of the core's bound registered one edge later, beside the comparators (a
        timing fix after freeze). With a request accepted at every edge, the one accepted at the edge of the core's

@@ -190,17 +190,20 @@ Resets
    Reads are answered.
 
 ``hresetn`` alone (AHB reset)
-   The registers return to their reset values at the first ``hclk`` edge with ``hresetn`` low. ``hreadyout`` is high and
-   ``hresp`` low while ``hresetn`` is low, and a transfer in progress is abandoned. The core gets the reset from an
+   The registers return to their reset values at the first ``hclk`` edge with ``hresetn`` low. ``hreadyout`` is high
+   and ``hresp`` low while ``hresetn`` is low, and a transfer in progress is abandoned. The core gets the reset from an
    ``hclk`` register that samples ``hresetn``, through a reset synchronizer and a two-flop synchronizer in ``clk``. At
-   the third ``clk`` edge after the first ``hclk`` edge with ``hresetn`` low, or the fourth if the first flop misses the
-   change, the core clears its fault record and its conflict count and stops holding a bound, and ``req_ready`` falls
-   one edge later. A pulse on ``hresetn`` that no ``hclk`` edge samples has no effect. The core keeps its bound value
-   and the requests already accepted, and a request accepted while ``req_ready`` is still high is checked against the
-   old bound, or against the value of a BOUND write that the reset abandoned if that value reached the core first. The
-   reset value of BOUND is then sent again, and ``req_ready`` rises when the core holds it. A transfer
-   that starts at the first edge with ``hresetn`` high is taken normally. A BOUND write in that cycle waits for the link
-   and is sent in place of the reset value, as described under BOUND.
+   the third ``clk`` edge after the first ``hclk`` edge with ``hresetn`` low, or the fourth if the first flop misses
+   the change, the core clears its fault record and its conflict count and stops holding a bound, and ``req_ready``
+   falls one edge later. The record stays clear until ``req_ready`` rises again, so FAULT never shows the fault of a
+   request accepted before ``req_ready`` falls. The count stays at zero up to the fourth ``clk`` edge after the first
+   ``hclk`` edge with ``hresetn`` high, or the fifth if the first flop misses the change, so requests that leave the
+   issue stage until then add nothing to it. A pulse on ``hresetn`` that no ``hclk`` edge samples has no effect. The
+   core keeps its bound value and the requests already accepted, and a request accepted while ``req_ready`` is still
+   high is checked against the old bound, or against the value of a BOUND write that the reset abandoned if that value
+   reached the core first. The reset value of BOUND is then sent again, and ``req_ready`` rises when the core holds it.
+   A transfer that starts at the first edge with ``hresetn`` high is taken normally. A BOUND write in that cycle waits
+   for the link and is sent in place of the reset value, as described under BOUND.
 
 Outputs during and after a reset
    The control outputs are ``req_ready``, ``st_ready``, ``res_valid``, ``hreadyout`` and ``hresp``. Each of them is 0

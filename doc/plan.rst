@@ -214,8 +214,10 @@ toggle synchronizers have flushed what the other side cleared. The acknowledges 
 core's snapshot, and the bound is resent after either reset. The rules are listed in the model's notes. The model
 assumes nothing about the clock ratio, but its faults arrive at the check stage, while the RTL records a fault one edge
 later. Unit tests found that with ``hclk`` faster than ``clk`` (700 ps against 1 ns, with heavy jitter) a request taken
-just before an AHB reset reached the core can be recorded after the reset's clear. The specified clocks (2 ns against 1
-ns) never show it.
+just before an AHB reset reached the core could be recorded after the reset's clear, and a bench with the reset's fall
+reaching ``ahb_running`` 0.1 ns late showed the same at the specified clocks. The core therefore keeps its fault record
+cleared for as long as its link is down. With the reset one edge late, the fault of the last request taken before
+``req_ready`` falls arrives at the last edge of that window, with no edge to spare.
 
 Synchronizers are two-flop cells behind ``gsu_sync``, clock gates are ``ICGx*`` cells behind ``gsu_clock_gate`` with
 their test enable on ``scan_en``, and the SRAMs are behind ``gsu_sram_64x64`` and ``gsu_sram_128x64``.

@@ -165,13 +165,15 @@ module gsu_core_regs
       cleared = 1'b1;
       count_clear = 1'b1;
     end else begin
-      // an AHB reset drops the record and the count when it arrives
+      // An AHB reset drops the count when it arrives. The record stays cleared until the link is
+      // up again, so that it also drops the fault of the last request taken before req_ready
+      // falls when the reset reaches ahb_running one edge late.
       if (!ahb_running) begin
-        cleared = 1'b1;
         count_clear = 1'b1;
       end
 
       if (!linked) begin
+        cleared = 1'b1;
         snapshot_request_next = 1'b0;
         snapshot_sent_next = 1'b0;
         bound_seen_next = 1'b0;

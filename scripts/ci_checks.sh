@@ -8,6 +8,9 @@ source scripts/steps.sh
 # reference model
 step model python3 model/gsu_model.py --selftest
 
+# FAULT after a one-cycle AHB reset, with and without a late fall into the core's copy
+step reset-link make reset-link
+
 # sign-off function groups
 step signoff-gsu signoff_only signoff/gsu.toml lock,design,bench,mutants,coverage build/ci/signoff-gsu
 step signoff-gsu_bank signoff_only signoff/gsu_bank.toml lock,design,bench build/ci/signoff-gsu_bank

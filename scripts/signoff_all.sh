@@ -133,6 +133,7 @@ checks() {
     step scan_shift_gsu bash scripts/scan_shift.sh gsu
     step xcheck bash scripts/xcheck.sh rtl
     step xcheck_netlist bash scripts/xcheck.sh netlist
+    step reset_link make reset-link
 
     # The static drop of each level and the clock arrivals of the hand-off SDC come from the
     # sign-off reports, which are written when each run ends.

@@ -227,6 +227,17 @@ package gsu_tb_pkg;
       return {$urandom, $urandom};
     endfunction
 
+    // faulting lanes in the upper half, active lanes in the lower
+    static function logic [31:0] check_lanes(input logic [15:0] mask, input logic [255:0] index, input logic [16:0] bound);
+      logic [15:0] active;
+      logic [15:0] faulting;
+      for (int lane = 0; lane < LANES; lane++) begin
+        active[lane] = mask[lane] && {1'b0, index[16 * lane +: 16]} < bound;
+        faulting[lane] = mask[lane] && {1'b0, index[16 * lane +: 16]} >= bound;
+      end
+      return {faulting, active};
+    endfunction
+
   endclass
 
 endpackage
@@ -343,6 +354,8 @@ module gsu_tb;
     logic [63:0]  accepted;
     logic [31:0]  slack;
     logic         idle;
+    logic [1:0]   bound_options;
+    logic [50:0]  bound_values;
   } entry_t;
 
   // Icarus keeps no queue of structs, so the queues hold the packed bits
@@ -365,6 +378,7 @@ module gsu_tb;
   bit ahb_armed = 1'b0;
   bit idle_noise = 1'b1;
   longint cycle = 0;
+  real edge_time = 0.0;
 
   // reference state
   logic [63:0] memory [0:ELEMENTS-1];
@@ -383,6 +397,16 @@ module gsu_tb;
   bit clear_open = 1'b0;
   logic [31:0] conflicts_model = '0;
   bit conflicts_unknown = 1'b0;
+
+  // Bounds that a request may be checked against where the order is free, for the tests that
+  // judge each request alone. The result shows which one it met.
+  int option_count = 0;
+  logic [16:0] option_bound [0:2];
+  bit option_watch = 1'b0;
+  bit ready_watch = 1'b0;
+  longint ready_low_edge = -1;
+  longint met_edge [$];
+  logic [16:0] met_bound [$];
 
   // monitor state
   int quiet_edges = 0;
@@ -588,14 +612,22 @@ module gsu_tb;
     logic [3:0] lowest;
     logic [15:0] active;
     logic [15:0] faulting;
+    logic [31:0] lanes;
     active = '0;
     faulting = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      index = {1'b0, req_index[16 * lane +: 16]};
-      if (req_mask[lane]) begin
-        if (index < bound_low) active[lane] = 1'b1;
-        else if (index >= bound_high) faulting[lane] = 1'b1;
-        else fail($sformatf("bench fault: tag %02x lane %0d index %04x lies between bounds %05x and %05x", req_tag, lane, index, bound_low, bound_high));
+    entry.bound_options = 2'(option_count);
+    entry.bound_values = '0;
+    if (option_count > 0) begin
+      {faulting, active} = stimulus::check_lanes(req_mask, req_index, option_bound[0]);
+      for (int k = 0; k < option_count; k++) entry.bound_values[17 * k +: 17] = option_bound[k];
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        index = {1'b0, req_index[16 * lane +: 16]};
+        if (req_mask[lane]) begin
+          if (index < bound_low) active[lane] = 1'b1;
+          else if (index >= bound_high) faulting[lane] = 1'b1;
+          else fail($sformatf("bench fault: tag %02x lane %0d index %04x lies between bounds %05x and %05x", req_tag, lane, index, bound_low, bound_high));
+        end
       end
     end
     entry.store = req_store;
@@ -605,6 +637,11 @@ module gsu_tb;
     entry.active = active;
     entry.faulting = faulting;
     entry.cycles = stimulus::issue_cycles(req_base, req_index, entry.active);
+    for (int k = 1; k < option_count; k++) begin
+      lanes = stimulus::check_lanes(req_mask, req_index, option_bound[k]);
+      if (stimulus::issue_cycles(req_base, req_index, lanes[15:0]) != entry.cycles) conflicts_unknown = 1'b1;
+      if (lanes[31:16] != faulting) fault_unknown = 1'b1;
+    end
     entry.accepted = cycle;
     entry.idle = outstanding.size() == 0;
 
@@ -666,6 +703,35 @@ module gsu_tb;
     choices[address] = 0;
   endtask
 
+  // Takes the allowed bound whose check the result shows, or reports every bound that it fits
+  task automatic match_bound(inout entry_t entry);
+    logic [15:0] mask;
+    logic [31:0] lanes;
+    logic [16:0] bound;
+    string allowed;
+    int found;
+    mask = entry.active | entry.faulting;
+    allowed = "";
+    found = -1;
+    for (int k = 0; k < int'(entry.bound_options); k++) begin
+      bound = entry.bound_values[17 * k +: 17];
+      lanes = stimulus::check_lanes(mask, entry.index, bound);
+      allowed = {allowed, $sformatf(" %05x", bound)};
+      if (found < 0 && res_tag === entry.tag && res_lanes === lanes[15:0] && res_fault === (lanes[31:16] != 0)) begin
+        found = k;
+        entry.active = lanes[15:0];
+        entry.faulting = lanes[31:16];
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("tag %02x accepted at edge %0d: lanes %04x fault %0d fit no allowed bound (%s )",
+                     entry.tag, entry.accepted, res_lanes, res_fault, allowed));
+    end else if (option_watch) begin
+      met_edge.push_back(entry.accepted);
+      met_bound.push_back(entry.bound_values[17 * found +: 17]);
+    end
+  endtask
+
   task automatic score_result();
     entry_t entry;
     entry_t behind;
@@ -682,6 +748,7 @@ module gsu_tb;
       return;
     end
     entry = outstanding.pop_front();
+    if (entry.bound_options > 0) match_bound(entry);
     active = entry.active;
     data_edge = -1;
     lost = 1'b0;
@@ -783,6 +850,7 @@ module gsu_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    edge_time = $realtime;
     if (armed) begin
       if (!rst_n || quiet_edges > 0) begin
         if (req_ready !== 1'b0 || st_ready !== 1'b0 || res_valid !== 1'b0) begin
@@ -803,6 +871,14 @@ module gsu_tb;
 
         if (req_valid && req_ready === 1'b1) accept_request();
         else if (req_valid && watch_refusal && refusal_count < 0) refusal_count = accept_count;
+
+        // from the first edge with req_ready low after an AHB reset, only the resent bound
+        if (ready_watch && req_ready !== 1'b1) begin
+          ready_watch = 1'b0;
+          ready_low_edge = cycle;
+          option_count = 1;
+          option_bound[0] = BOUND_RESET;
+        end
 
         if (st_valid && st_ready === 1'b1) begin
           held_data.push_back(st_data);
@@ -1005,6 +1081,10 @@ module gsu_tb;
       bound_written = xfer_data[i][16:0];
       bound_write_open = 1'b1;
       widen_bound(bound_written);
+      if (option_watch && option_count < 3) begin
+        option_bound[option_count] = bound_written;
+        option_count++;
+      end
     end
     if (xfer_write[i] && xfer_size[i] == WORD && xfer_addr[i][11:2] == FAULT[11:2] && xfer_data[i][31]) clear_open = 1'b1;
   endtask
@@ -1015,6 +1095,10 @@ module gsu_tb;
       if (!xfer_error[i]) begin
         reset_window_open = 1'b0;
         settle_bound(bound_written);
+        if (option_watch) begin
+          option_count = 1;
+          option_bound[0] = bound_written;
+        end
       end else if (!reset_window_open) begin
         settle_bound(bound_now);
       end
@@ -2154,6 +2238,107 @@ module gsu_tb;
     end
   endtask
 
+  // One BOUND write cut by hresetn at the lead-th hclk edge after the edge that starts it, with a
+  // load taken at every clk edge from before the write until well after req_ready rises again.
+  // Lane 0 lies between the old and the new bound and lane 1 between the higher of them and the
+  // reset value, so each result shows which bound its request met.
+  task automatic abandoned_write(input logic [16:0] old_bound, input logic [16:0] new_bound, input int lead);
+    logic [255:0] index;
+    longint write_edge;
+    longint reset_edge;
+    longint after_edge;
+    longint first_new;
+    longint last_new;
+    longint expected_edge;
+    real reset_offset;
+    int first;
+    bit aborted;
+    write_bound(old_bound);
+    wait_idle("before the abandoned write");
+    option_bound[0] = old_bound;
+    option_count = 1;
+    option_watch = 1'b1;
+    met_edge.delete();
+    met_bound.delete();
+
+    for (int word = 0; word < 8; word++) index[32 * word +: 32] = $urandom;
+    index[15:0] = 16'h0a00;
+    index[31:16] = 16'h0e08;
+    index[47:32] = 16'h0010;
+    first = accept_count;
+    for (int k = 0; k < 70; k++) push_load(16'($urandom), 16'h0007, index, 0);
+    wait_accepted(first + 10);
+
+    // the write, then hresetn sampled low at exactly one hclk edge
+    set_transfer(0, 1'b1, BOUND, {15'd0, new_bound}, WORD);
+    ahb_start(1, 1'b1);
+    wait (bound_write_open);
+    write_edge = cycle;
+    repeat (lead - 1) @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b0;
+    note_ahb_reset();
+    @(posedge hclk);
+    reset_edge = cycle;
+    reset_offset = $realtime - edge_time;
+    ready_watch = 1'b1;
+    #(AHB_DRIVE);
+    hresetn = 1'b1;
+    wait (!ahb_go);
+    aborted = ahb_aborted;
+    wait_core_ready();
+    expect_read(BOUND, {15'd0, BOUND_RESET}, "BOUND after a write cut by hresetn");
+    wait_idle("abandoned write");
+    option_watch = 1'b0;
+    option_count = 0;
+    if (ready_watch) fail($sformatf("req_ready did not fall after hresetn at the hclk edge after clk edge %0d", reset_edge));
+
+    // The core drops its bound at the third or fourth clk edge after the reset edge and req_ready
+    // falls at the next, so the fifth or sixth is the first to see it low.
+    if (ready_low_edge - reset_edge < 5 || ready_low_edge - reset_edge > 6) begin
+      fail($sformatf("req_ready first low at clk edge %0d, %0d edges after hresetn was sampled, expected 5 or 6", ready_low_edge, ready_low_edge - reset_edge));
+    end
+
+    // a request at every edge from five before the write until req_ready fell
+    expected_edge = write_edge - 5;
+    foreach (met_edge[k]) begin
+      if (met_edge[k] >= expected_edge && expected_edge < ready_low_edge) begin
+        if (met_edge[k] != expected_edge) fail($sformatf("bench fault: no request accepted at edge %0d", expected_edge));
+        expected_edge = met_edge[k] + 1;
+      end
+    end
+    if (expected_edge != ready_low_edge) fail($sformatf("bench fault: requests stop at edge %0d, req_ready fell at %0d", expected_edge, ready_low_edge));
+
+    // once a request has met the written value, every later one before req_ready fell meets it too
+    first_new = -1;
+    last_new = -1;
+    after_edge = -1;
+    foreach (met_edge[k]) begin
+      if (met_edge[k] < ready_low_edge) begin
+        if (met_bound[k] == new_bound) begin
+          if (first_new < 0) first_new = met_edge[k];
+          last_new = met_edge[k];
+        end else if (first_new >= 0) begin
+          fail($sformatf("request accepted at edge %0d met bound %05x after one at edge %0d met %05x", met_edge[k], met_bound[k], first_new, new_bound));
+        end
+      end else if (after_edge < 0) begin
+        after_edge = met_edge[k];
+      end
+    end
+    if (after_edge < 0) fail("bench fault: no request accepted after req_ready rose");
+    note($sformatf("hresetn %0d hclk edges after the write (%s): write from edge %0d, hresetn seen %0.3f ns after edge %0d, req_ready low from edge %0d, %05x met at edges %0d to %0d, first request after the reset at edge %0d",
+                   lead, aborted ? "abandoned" : "completed", write_edge, reset_offset, reset_edge, ready_low_edge, new_bound, first_new, last_new, after_edge));
+  endtask
+
+  task automatic test_abandoned_bound();
+    fill_memory();
+    for (int step = 0; step < 42; step++) begin
+      if (step % 14 < 7) abandoned_write(17'h0800, 17'h0c00, step % 7 + 1);
+      else abandoned_write(17'h0c00, 17'h0800, step % 7 + 1);
+    end
+    write_bound(BOUND_RESET);
+  endtask
+
   task automatic test_workload();
     real rate;
     logic [31:0] conflicts_before;
@@ -2219,6 +2404,7 @@ module gsu_tb;
     else if (test_name == "core_reset") test_core_reset();
     else if (test_name == "ahb_reset") test_ahb_reset();
     else if (test_name == "workload") test_workload();
+    else if (test_name == "abandoned_bound") test_abandoned_bound();
     else fail($sformatf("unknown test %s", test_name));
     wait_idle("end of run");
     wait_cycles(40);

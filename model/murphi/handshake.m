@@ -432,9 +432,9 @@ begin
     owes_reset := true;
   else
 
-    -- the AHB reset drops the record when it arrives
+    -- the AHB reset drops the record when it arrives, and it stays clear until the link is up
     cleared := false;
-    if !ahb_running then
+    if !ahb_running | !linked then
       MarkStale();
       ClearFault(c_fault);
       cleared := true;
