@@ -233,4 +233,8 @@ without a crash, but the detailed route lost them: the router drops the routing 
 result, and the check that every net is routed then stopped the stage once ``detail_route_post.tcl`` had made them
 ordinary nets again. A probe on trial htree-pre's database showed the same with one round on one other net. Holding
 the H-tree therefore still needs a step after the detailed route that lays the saved wires again, and the tap
-arrivals of a routed top with held H-tree wires are not yet measured.
+arrivals of a routed top with held H-tree wires are not yet measured. In the same probe, a second detailed route with
+the H-tree guides made again, to route the 13 nets once more beside the routed net, stopped with ``DRT-0218`` (guide
+not connected to the design) on the H-tree nets, so routing them again in that session is not the fix as it stands.
+The saved wires cannot be copied back through the wire decoder from Tcl either, since its rectangle patches have no
+accessor there.

@@ -17,46 +17,39 @@ the partitions, whose own wiring stays on M1 to M5. The routed partition alone (
 
 ## Status
 
-The design is not signed off. The last full run is the fourth, `make signoff` at ef0147a from an empty build folder
-(partition run 21, top run r15). The partition ended in SIGNOFF PASS, its first in a full run. The top ended in
-SIGNOFF FAIL: its static drop (9.57%) and two output timing items were not on the pending list, and routing, DRC, LVS,
-clocks, electrical and one planted fault were open with every miss listed. The run ended 35 passed and 2 failed (the
-top's sign-off and the targets check) and built the hand-off views. Every miss is now in `signoff/pending`, and a
-design with open items is not signed off.
+The design is not signed off. The last full run is the fifth, `make signoff` at 1240489 from an empty build folder
+(partition run 23, top run r16). The partition ended in SIGNOFF PASS again, now with LVT clock cells (setup +4.6 ps,
+hold +18.2 ps, clock latency 201.0 ps). The top did not reach sign-off: its route stage stopped after six rounds of
+detailed routing (overflow 355 at global route, 461 router violations), because the detailed router had dropped the
+held H-tree wires and the flow's check found those nets unrouted. The run kept no routed top and ended 28 passed and
+2 failed. The top's figures in the table below are therefore still those of the fourth run (r15), and every miss of
+r15 stays in `signoff/pending`. A design with open items is not signed off.
 
-What the fourth run changed and gained:
+What the fifth run and this round of work changed and gained:
 
-- The top's global route runs the flow's stock thirty rounds of rip-up instead of five. Its overflow fell from 4,829
-  gcell edges (r14) to 391, and six rounds of detailed routing left 404 violations (r14: 14,075 after two), 62 LVS
-  shorts with no supply short (527) and 92 DRC markers in 6 rules (19 rules). The cost is 13% more wire.
-- The clock nets route on M6 and M7. The east arm of the H-tree reached its taps 40 ps earlier than in r14, but the
-  west arm was still routed round the spine and came 105 ps after the east (`runs/gsu/clock.rst`).
-- The bound compare reads a copy of the core's bound registered beside it (design review case 43). The path is still
-  the worst in the spine, because its logic is spread over the spine (`runs/gsu/top-route.rst`).
-- The repair after the tree also runs under the shift constraints: scan_en no longer breaks the slew limit.
-- The four-state check of the netlists has a verdict again: it passed on the final netlists in both power-up orders.
-  Its LVT and SLVT wrappers had `inout` ports, which ran the netlists over 20 times slower in Icarus
-  (`runs/gsu/reset-handshake.rst`).
-- The top's sign-off counted the partitions' own power for the first time (408.2 mW in all, against 72.4 mW in r14),
-  so the static drop that passed in r14 (1.605%) now reads 9.57%, with each partition's current on its whole M5
-  straps.
-
-After the run, LVT clock buffers and gates became the default at both levels. In a partition run of its own (run 22,
-in a clone) they brought the partition's clock latency from 260.6 to 201.0 ps at SS with every sign-off group passing,
-and in a tree-step trial on r15's placement they brought the top's taps from 227 to 234 ps down to 180 to 187 ps. No
-full run has them yet.
+- The partition abstract writes its supply straps as 5.4 um pieces, so the static drop analysis spreads each
+  partition's current along its straps. On r15's routed top the VDD drop fell from 9.57% to 1.65% with the same
+  analysis (`runs/gsu/top-route.rst`, probe ir-pieces). r16 is the first top built on this abstract, but it has no
+  sign-off yet.
+- The H-tree is routed alone and held as special nets before the signal route. It survived the global route, which
+  left it straight on M6 and M7, but the detailed router drops special nets' routing when it writes its result
+  (`runs/gsu/clock.rst`). A step that lays the saved wires again after the detailed route is the next fix.
+- The core's fault record stays clear while the AHB link is down (design review case 41), with a bench that delays
+  the reset's fall into the core (`make reset-link`, in CI), and a bench run covers a BOUND write abandoned by
+  `hresetn` (case 42).
 
 Still open, besides every row of `signoff/pending`:
 
-- The H-tree's wires must be laid down on M6 and M7 and fixed before the signal route. A layer range for the clock
-  nets alone leaves them to the router's rip-up, which sent the west arm over the partitions and back.
-- The partition's current must reach the top's grid over its whole supply straps in the static drop analysis, as it
-  does in the layout (the abstract that the flow once read had the straps in 5.4 um pieces, 13 mV in a trial on r6).
-- The repair after routing runs to its end but cannot close what it is for: the resizer judges its nets by its own
-  estimate, which differs from the extracted wires by 20 to 60 ps (`runs/gsu_bank/route.rst`). No repair follows
-  routing at the top, whose slew and capacitance misses and part of its setup come from wires that routing lengthened.
+- The held H-tree wires must survive the detailed route (see above); until then a full run cannot route the top.
+- No repair follows routing at the top, whose slew and capacitance misses and part of its setup come from wires that
+  routing lengthened. The partition's repair after routing exists but its resizer judges nets by its own estimate
+  (`runs/gsu_bank/route.rst`).
+- The top's port registers lie outside their one-sided windows at the tree step (2,753 of 3,372 input and 1,037 of
+  1,051 output port registers in r16).
+- The global route overflow (355 edges in r16) lies mostly along the south-west partition's spine edge below the queue
+  SRAMs.
 
-The figures in the table come from the fourth run unless the source says otherwise.
+The top's figures in the table come from the fourth run (r15, with partition run 21) unless the source says otherwise, because the fifth run's top has no sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -73,11 +66,11 @@ The figures in the table come from the fourth run unless the source says otherwi
 | Channel between partition columns | at most 10 um | 9.072 um | r15 |
 | SLVT share | at most 25% a level | partition 17.0%, top 12.0% of cells | `scripts/check_targets.sh`, run 21 and r15 |
 | Hold buffer area | under 10% of cell area a level | partition 6.76% (2,183 cells), top 3.37% (2,104) | same |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.558%, top 9.574% with the partitions' power counted, sum 10.132% | sign-off of run 21 and r15 |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.558%, top 9.574% with the partitions' power counted, sum 10.132%; top 1.65% on VDD with the pieced abstract (probe on r15, VSS not run) | sign-off of run 21 and r15; probe ir-pieces |
 | H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 108.8 ps apart at SS (85.7 at FF), insertion 779.1 ps at SS (486.2 at FF), skew 225.7 ps at SS (158.7 at FF) | flat timing on r15 with run 21 |
 | Detailed routing | no violation | partition none (run 21); top 404 after six rounds (r15) | run records |
 | Global route overflow | 0 | partition 0 (run 21); top 391 (r15) | run records |
-| Sign-off | SIGNOFF PASS at every level | partition PASS (run 21); top FAIL (r15); misses in `signoff/pending` | sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (runs 21 and 23); top FAIL (r15), not reached in r16; misses in `signoff/pending` | sign-off runs |
 
 `LINE_ELEMS` is 8: with 4 the partition has 15,563 cells at synthesis against 19,639, further from the planned 26,000.
 
