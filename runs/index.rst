@@ -58,6 +58,7 @@ gsu       lvt        global route     -19.0     -495      +4.6 (tree) 347       
 gsu       htree-pre  H-tree route     n/a       n/a       n/a         n/a           not run   13 nets held, lvt's tree
 gsu_bank  23         GDS, sign-off    +4.6      0         +18.2 (FF)  0             0         3,282 / 5,529
 gsu       r16        detailed route   -3.0      -18.7     +4.2 (tree) 355           461       stopped: H-tree wires lost
+gsu       eco-r15    detailed route   -111.6    -28,600   -6.0        371           260,134   r15 routed, stopped
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are
@@ -109,3 +110,6 @@ and the H-tree held before the signal route. Run 23's figures come from its sign
 step's, its DRC column the router's count after six rounds. Its route stage stopped after the detailed route because
 the router had dropped the held H-tree wires, so r16 has no routed database, sign-off or flat timing
 (``runs/gsu/top-route.rst``).
+Trial eco-r15 is the repair after routing on a copy of r15's routed database, its slack the resizer's own on the
+placement estimate, its overflow the incremental global route's and its DRC column the router's count after its
+first round, where it was stopped (``runs/gsu/top-route.rst``).

@@ -42,7 +42,8 @@ Still open, besides every row of `signoff/pending`:
 
 - The held H-tree wires must survive the detailed route (see above); until then a full run cannot route the top.
 - No repair follows routing at the top, whose slew and capacitance misses and part of its setup come from wires that
-  routing lengthened. The partition's repair after routing exists but its resizer judges nets by its own estimate
+  routing lengthened. A trial of the partition's repair stage on r15's routed top (eco-r15) sent the detailed router
+  over the whole top (260,134 violations after its first round) and was stopped. The partition's repair after routing exists but its resizer judges nets by its own estimate
   (`runs/gsu_bank/route.rst`).
 - The top's port registers lie outside their one-sided windows at the tree step (2,753 of 3,372 input and 1,037 of
   1,051 output port registers in r16).
