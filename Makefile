@@ -108,10 +108,14 @@ HANDOFF_TIME = echo "$(1) $$SECONDS s" >> $(HANDOFF)/times.txt
 
 handoff: handoff-readback
 
+# HANDOFF_LEVELS = gsu_bank hands off the partition alone, where the top has no final database.
+HANDOFF_LEVELS ?= gsu_bank gsu
+HANDOFF_TOP = $(filter gsu,$(HANDOFF_LEVELS))
+
 handoff-run-check:
 	mkdir -p $(HANDOFF)/logs
 	rm -f $(HANDOFF)/times.txt
-	for level in gsu_bank gsu; do \
+	for level in $(HANDOFF_LEVELS); do \
 	  final=$(BUILD)/$$level/results/asap7/$$level/base/6_final.odb; \
 	  cmp -s $$final $(BUILD)/signoff/$$level/layout/final.odb \
 	  || { echo "the sign-off run in $(BUILD)/signoff/$$level is not of $$final"; exit 1; }; \
@@ -131,52 +135,55 @@ define HANDOFF_FILES
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && $(call HANDOFF_TIME,$(1)-gds)
 endef
 
-# Liberty at each corner, one corner a session, and the abstract in the SS session, of level $(1)
-# from database $(2); $(3) obstructed layers, $(4) supply pin layers, $(5) macro Liberty by corner
+# Liberty of each mode at each corner, one mode and corner a session, and the abstract in the
+# functional SS session, of level $(1) from database $(2); $(3) obstructed layers, $(4) supply pin
+# layers, $(5) macro Liberty by mode and corner
 define HANDOFF_VIEWS
-	for corner in ss tt ff; do \
+	for mode in func shift; do for corner in ss tt ff; do \
 	  SECONDS=0; \
-	  VIEW_CORNER=$${corner^^} VIEW_ABSTRACT=$$([ $$corner = ss ] && echo 1 || echo 0) \
+	  model=$$([ $$mode = func ] || echo shift_)$$corner; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$${corner^^} VIEW_ABSTRACT=$$([ $$mode$$corner = funcss ] && echo 1 || echo 0) \
 	  VIEW_OBSTRUCT="$(3)" VIEW_SUPPLY_LAYERS="$(4)" \
-	  VIEW_DATABASE=$(2)/6_final.odb VIEW_SDC=$(HANDOFF)/$(1)/$(1)_func_$$corner.sdc \
+	  VIEW_DATABASE=$(2)/6_final.odb VIEW_SDC=$(HANDOFF)/$(1)/$(1)_$${mode}_$$corner.sdc \
 	  VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef VIEW_DIR=$(HANDOFF)/$(1) VIEW_MACRO_LIBS="$(5)" \
 	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/lib/write_views.tcl \
-	    > $(HANDOFF)/logs/$(1)_views_$$corner.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF)/logs/$(1)_views_$$corner.log; exit 1; }; \
-	  $(call HANDOFF_TIME,$(1)-views-$$corner); \
-	done
+	    > $(HANDOFF)/logs/$(1)_views_$${mode}_$$corner.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/logs/$(1)_views_$${mode}_$$corner.log; exit 1; }; \
+	  $(call HANDOFF_TIME,$(1)-views-$$mode-$$corner); \
+	done; done
 endef
 
 handoff-bank: handoff-run-check
 	$(call HANDOFF_FILES,gsu_bank,$(BANK_FINAL))
 	$(call HANDOFF_VIEWS,gsu_bank,$(BANK_FINAL),M1 M2 M3 M4 M5,M5,$(NLDM)/fakeregfile_128x64.lib)
 
-# The top's model takes each partition's model of the same corner.
+# The top's model of each mode and corner takes the partition's model of the same mode and corner.
 handoff-top: handoff-bank
 	$(call HANDOFF_FILES,gsu,$(TOP_FINAL))
 	$(call HANDOFF_VIEWS,gsu,$(TOP_FINAL),M1 M2 M3 M4 M5 M6 M7 M8 M9,M9,$(NLDM)/fakeregfile_64x64.lib \
-	  $(HANDOFF)/gsu_bank/gsu_bank_$$corner.lib)
+	  $(HANDOFF)/gsu_bank/gsu_bank_$$model.lib)
 
-handoff-readback: handoff-top
-	python3 scripts/handoff_readback.py $(HANDOFF) $(BANK_FINAL)/6_final.def $(TOP_FINAL)/6_final.def \
-	  && $(call HANDOFF_TIME,readback)
+HANDOFF_DEFS = $(BANK_FINAL)/6_final.def $(if $(HANDOFF_TOP),$(TOP_FINAL)/6_final.def)
+
+handoff-readback: $(if $(HANDOFF_TOP),handoff-top,handoff-bank)
+	python3 scripts/handoff_readback.py $(HANDOFF) $(HANDOFF_DEFS) && $(call HANDOFF_TIME,readback)
 	cat $(HANDOFF)/times.txt
 
 # The read-back must fail on a copy of the views with a partition pin turned round, a bus bit
-# missing, a port name that matches nothing in one SDC, a partition placed twice and a queue SRAM
-# missing, and name each of them.
+# missing, a port name that matches nothing in one SDC, a shift model without its checks at
+# scan_en, a partition placed twice and a queue SRAM missing, and name each of them.
 HANDOFF_PLANTED = $(HANDOFF)-planted
 
 handoff-readback-planted:
 	python3 tests/cases/handoff_planted.py $(HANDOFF) $(HANDOFF_PLANTED)
-	python3 scripts/handoff_readback.py $(HANDOFF_PLANTED) $(BANK_FINAL)/6_final.def $(TOP_FINAL)/6_final.def \
-	  > $(HANDOFF_PLANTED)/readback.log 2>&1; \
+	python3 scripts/handoff_readback.py $(HANDOFF_PLANTED) $(HANDOFF_DEFS) > $(HANDOFF_PLANTED)/readback.log 2>&1; \
 	status=$$?; cat $(HANDOFF_PLANTED)/readback.log; \
 	[ $$status = 1 ] || { echo "the read-back did not fail on the planted views"; exit 1; }; \
 	for expected in "FAIL gsu_bank/lef_ports: .*rsp_valid is INPUT against OUTPUT" \
 	  "FAIL gsu_bank/lef_ports: .*cmd_line\[6\] missing" "FAIL gsu_bank/sdc: .*rsp_ready" \
-	  "FAIL gsu/gds/top: .*u_bank.* placed 2 times" \
-	  "FAIL gsu/gds/top: .*u_queue.* placed 0 times" "FAIL gsu/gds/srams: 4 in the top"; do \
+	  "FAIL gsu_bank/liberty_ports/shift_tt/scan_checks: .*scan_en" \
+	  $(if $(HANDOFF_TOP),"FAIL gsu/gds/top: .*u_bank.* placed 2 times" \
+	  "FAIL gsu/gds/top: .*u_queue.* placed 0 times" "FAIL gsu/gds/srams: 4 in the top"); do \
 	  grep -q "$$expected" $(HANDOFF_PLANTED)/readback.log || { echo "not reported: $$expected"; exit 1; }; \
 	done; \
 	echo "the read-back failed on every planted fault"

@@ -27,8 +27,10 @@ GDS                            ``gsu_bank.gds``, ``gsu.gds``    the final GDS; t
 Netlist                        ``gsu_bank.v``, ``gsu.v``        the final netlist, without supply ports
 SPEF at SS, TT and FF          ``<level>_<corner>.spef``        the sign-off run's extraction (one rule set in ASAP7, so
                                                                 the three are alike)
-Liberty at SS, TT and FF       ``<level>_<corner>.lib``         ``write_timing_model`` on the final database and the
-                                                                corner's SPEF, one corner loaded in each session
+Liberty, functional mode        ``<level>_<corner>.lib``         ``write_timing_model`` on the final database, the
+at SS, TT and FF                                                corner's SPEF and the functional SDC, one corner loaded
+                                                                in each session
+Liberty, scan shift mode        ``<level>_shift_<corner>.lib``   the same with the shift SDC
 LEF abstract                   ``gsu_bank.lef``, ``gsu.lef``    ``write_abstract_lef`` in the SS session
 SDC by mode and corner         ``<level>_<mode>_<corner>.sdc``  ``scripts/handoff_sdc.tcl`` from the flow's SDC and the
                                                                 sign-off run's clock arrivals
@@ -36,14 +38,20 @@ SDC by mode and corner         ``<level>_<mode>_<corner>.sdc``  ``scripts/handof
 
 Corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) libraries. The kit has one SRAM
 view, a typical one, which is used at every corner with a 10% derate either way (see Estimates). The unit's Liberty
-is written with the partition's Liberty of the same corner.
+is written with the partition's Liberty of the same mode and corner.
+
+Each Liberty model serves one mode. The functional model has no timing check at ``scan_in`` or ``scan_en``, because
+the functional SDC holds ``scan_en`` at 0 and makes the scan ports false paths, and a timing model leaves out the
+arcs that its constraints disable. Time scan shift with the shift model, which has setup and hold checks at every
+``scan_in`` bit and at ``scan_en``, and functional mode with the functional one.
 
 ``make handoff`` ends with the read-back (``scripts/handoff_readback.py``), which compares what the sign-off command
 does not:
 
 - the LEF's pins and each corner's Liberty pins against the netlist's ports, by name, direction and bus width, and
   that every LEF pin has a shape and the supply pins are ``VDD`` (power) and ``VSS`` (ground);
-- that the Liberty gives each clock pin its internal insertion as minimum and maximum clock tree paths;
+- that the Liberty gives each clock pin its internal insertion as minimum and maximum clock tree paths, and that
+  each shift model has a setup and a hold check at every ``scan_in`` bit and at ``scan_en``;
 - that each SDC sources no file of the flow or of the sign-off command, and that OpenSTA reads all six of a level on
   its netlist without a warning;
 - that every macro and partition instance of each level's final DEF is placed exactly once in the GDS, at its DEF
@@ -55,8 +63,10 @@ It does not compare pin geometry with the layout, the partition in the top's GDS
 Liberty, or the SPEF. The SRAM cells in the GDS are empty, because the kit has no layout for them, so only their
 placement is read. ``make handoff-readback-planted`` shows that the read-back fails on a copy of the views that
 ``tests/cases/handoff_planted.py`` makes: ``rsp_valid`` turned into an input and ``cmd_line[6]`` left out of the
-partition abstract, a port that does not exist in one partition SDC, and one partition placed twice and one queue
-SRAM taken out of the top's GDS. On the views of run 21 and r15 the read-back passes 20 items, and on the planted
+partition abstract, a port that does not exist in one partition SDC, the setup and hold checks taken out at
+``scan_en`` in the partition's shift model at TT, and one partition placed twice and one queue SRAM taken out of the
+top's GDS. ``make handoff HANDOFF_LEVELS=gsu_bank`` hands off and reads back the partition alone, and the planted
+target takes the same setting. On the views of run 21 and r15 the read-back passes 20 items, and on the planted
 copy it fails the four items that hold a planted fault, each naming it.
 
 Pins

@@ -1,5 +1,6 @@
 # Read-back of the hand-off views for what the sign-off command does not compare
-# Usage: python3 scripts/handoff_readback.py HANDOFF BANK_FINAL_DEF TOP_FINAL_DEF
+# Usage: python3 scripts/handoff_readback.py HANDOFF BANK_FINAL_DEF [TOP_FINAL_DEF]
+# Without the top's DEF only the partition's views are read.
 
 import os
 import re
@@ -149,9 +150,11 @@ def liberty_pins(path, cell):
         raise ValueError(f"no cell {cell} in {path}")
     pins = {}
     tree_paths = {}
+    checks = {}
     depth = 1
     position = start.end()
     group = None
+    bit = None
     for token in re.finditer(r'(\{|\}|(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)|direction\s*:\s*(\w+)|bus_type\s*:\s*"?(\w+)"?|timing_type\s*:\s*(\w+))', text[position:]):
         whole, opener_name, direction, bus_type, timing_type = token.group(0), token.group(2), token.group(3), token.group(4), token.group(5)
         if whole == "{":
@@ -162,15 +165,21 @@ def liberty_pins(path, cell):
                 break
             if group and depth == 1:
                 group = None
+            if bit and depth == 2:
+                bit = None
         elif opener_name and depth == 1:
             group = {"name": opener_name, "bus": whole.startswith("bus"), "direction": None, "type": None}
             pins[opener_name] = group
+        elif opener_name and depth == 2 and group and group["bus"]:
+            bit = opener_name
         elif direction and group and depth == 2 and group["direction"] is None:
             group["direction"] = direction.upper()
         elif bus_type and group and depth == 2:
             group["type"] = bus_type
         elif timing_type and group and timing_type.endswith("clock_tree_path"):
             tree_paths.setdefault(group["name"], set()).add(timing_type)
+        elif timing_type and group and timing_type.startswith(("setup_", "hold_")):
+            checks.setdefault(bit or group["name"], set()).add(timing_type.split("_")[0])
     expanded = {}
     for pin_name, data in pins.items():
         if data["bus"]:
@@ -179,20 +188,32 @@ def liberty_pins(path, cell):
                 expanded[bit] = {"direction": data["direction"]}
         else:
             expanded[pin_name] = {"direction": data["direction"]}
-    return expanded, tree_paths
+    return expanded, tree_paths, checks
 
 
+# The functional model is LEVEL_CORNER.lib and the scan shift model LEVEL_shift_CORNER.lib. Only
+# the shift model times the scan ports, since the functional constraints hold scan_en at 0 and make
+# scan_in false, so each of its scan inputs must have a setup and a hold check.
 def check_liberty(name, level, handoff):
     ports, buses = netlist_ports(f"{handoff}/{level}/{level}.v", level)
-    for corner in CORNERS:
-        path = f"{handoff}/{level}/{level}_{corner}.lib"
-        pins, tree_paths = liberty_pins(path, level)
-        compare_ports(f"{name}/{corner}", os.path.basename(path), ports, buses, pins)
-        missing = [clock for clock in CLOCKS[level]
-                   if tree_paths.get(clock) != {"min_clock_tree_path", "max_clock_tree_path"}]
-        report(f"{name}/{corner}/insertion", not missing,
-               f"no min and max clock tree path on {' '.join(missing)}" if missing
-               else f"min and max clock tree path on {' '.join(CLOCKS[level])}")
+    scan_inputs = [port for port in ports if port == "scan_en" or port.startswith("scan_in[")]
+    for mode in ("func", "shift"):
+        for corner in CORNERS:
+            model = corner if mode == "func" else f"shift_{corner}"
+            path = f"{handoff}/{level}/{level}_{model}.lib"
+            pins, tree_paths, checks = liberty_pins(path, level)
+            compare_ports(f"{name}/{model}", os.path.basename(path), ports, buses, pins)
+            missing = [clock for clock in CLOCKS[level]
+                       if tree_paths.get(clock) != {"min_clock_tree_path", "max_clock_tree_path"}]
+            report(f"{name}/{model}/insertion", not missing,
+                   f"no min and max clock tree path on {' '.join(missing)}" if missing
+                   else f"min and max clock tree path on {' '.join(CLOCKS[level])}")
+            if mode == "shift":
+                unchecked = [port for port in scan_inputs if checks.get(port) != {"setup", "hold"}]
+                report(f"{name}/{model}/scan_checks", bool(scan_inputs) and not unchecked,
+                       f"no setup and hold check on {len(unchecked)} of {len(scan_inputs)} scan inputs: "
+                       f"{' '.join(unchecked[:4])}" if unchecked or not scan_inputs
+                       else f"setup and hold checks on all {len(scan_inputs)} scan inputs")
 
 
 # The SDC must stand alone: no file of the flow or of the sign-off command, and every name found.
@@ -343,18 +364,20 @@ def check_gds(name, handoff, bank_def, top_def):
 
     bank_layout = kdb.Layout()
     bank_layout.read(f"{handoff}/gsu_bank/gsu_bank.gds")
+    bank_tops = [cell.name for cell in bank_layout.top_cells()]
+    if bank_tops != ["gsu_bank"]:
+        report(f"{name}/top_cell", False, f"partition top cells {bank_tops} against gsu_bank")
+        return
+    check_gds_level(f"{name}/partition", "gsu_bank", bank_layout.cell("gsu_bank"), bank_def, sizes)
+    if top_def is None:
+        return
+
     top_layout = kdb.Layout()
     top_layout.read(f"{handoff}/gsu/gsu.gds")
     tops = [cell.name for cell in top_layout.top_cells()]
     if tops != ["gsu"]:
         report(f"{name}/top_cell", False, f"top cells {tops} against gsu")
         return
-    bank_tops = [cell.name for cell in bank_layout.top_cells()]
-    if bank_tops != ["gsu_bank"]:
-        report(f"{name}/top_cell", False, f"partition top cells {bank_tops} against gsu_bank")
-        return
-
-    check_gds_level(f"{name}/partition", "gsu_bank", bank_layout.cell("gsu_bank"), bank_def, sizes)
     found = check_gds_level(f"{name}/top", "gsu", top_layout.cell("gsu"), top_def, sizes)
 
     # The partition must stand in the top's GDS as its whole layout, not as an empty or abstract cell.
@@ -382,16 +405,20 @@ def check_gds(name, handoff, bank_def, top_def):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: python3 scripts/handoff_readback.py HANDOFF BANK_FINAL_DEF TOP_FINAL_DEF")
+    if len(sys.argv) not in (3, 4):
+        print("usage: python3 scripts/handoff_readback.py HANDOFF BANK_FINAL_DEF [TOP_FINAL_DEF]")
         return 2
-    handoff, bank_def, top_def = sys.argv[1:]
+    handoff, bank_def = sys.argv[1:3]
+    top_def = sys.argv[3] if len(sys.argv) == 4 else None
 
-    for level in LEVELS:
+    levels = LEVELS if top_def else ("gsu_bank",)
+    for level in levels:
         check(f"{level}/lef_ports", check_lef, level, handoff)
         check(f"{level}/liberty_ports", check_liberty, level, handoff)
         check(f"{level}/sdc", check_sdc, level, handoff)
-    check("gsu/gds", check_gds, handoff, bank_def, top_def)
+    check(f"{levels[-1]}/gds", check_gds, handoff, bank_def, top_def)
+    if top_def is None:
+        print("the partition's views alone: the top was not given")
 
     print("not checked here: pin geometry, layers and sides against the layout (the SRAM macros' GDS cells are empty in "
           "the kit, so only their placement is read); the partition in the top's GDS is compared by box, shape and "

@@ -6,9 +6,31 @@ listed=0
 failures=()
 last_status=0
 
-# A project check that fails while signoff/pending lists its key (a row key without a colon) is a listed miss.
+# A failed project check counts as listed only when it named every failing item, in "FAIL ITEM"
+# lines that add up to the failed count of its last "N items, N failed" (or "N passed, N failed")
+# line, and signoff/pending has a row STEP:ITEM (ITEM may hold *) for each of them.
 listed_miss() {
-    [ -f signoff/pending ] && grep -Eq "^$1[[:space:]]" signoff/pending
+    local name=$1 output=$2
+    [ -f signoff/pending ] || return 1
+    local items patterns counted
+    mapfile -t items < <(sed -nE 's/^FAIL ([^ :]+).*/\1/p' "$output" | sort -u)
+    counted=$(grep -E ': [0-9]+ (items|passed), [0-9]+ failed$' "$output" | tail -n 1 | sed -E 's/.* ([0-9]+) failed$/\1/')
+    if [ "${#items[@]}" -eq 0 ] || [ -z "$counted" ] || [ "$counted" -ne "$(grep -cE '^FAIL ' "$output")" ]; then
+        echo "=== $name: its failures are not named item by item"
+        return 1
+    fi
+    mapfile -t patterns < <(awk -v key="$name:" 'index($1, key) == 1 {print substr($1, length(key) + 1)}' signoff/pending)
+    local item pattern covered=1
+    for item in "${items[@]}"; do
+        for pattern in "${patterns[@]}" ""; do
+            [ -n "$pattern" ] && [[ $item == $pattern ]] && break
+        done
+        if [ -z "$pattern" ]; then
+            echo "=== $name: $item is not in signoff/pending"
+            covered=0
+        fi
+    done
+    [ "$covered" -eq 1 ]
 }
 
 step() {
@@ -16,8 +38,10 @@ step() {
     shift
     echo "=== $name: $*"
     local start=$SECONDS
-    "$@"
-    local status=$?
+    local output
+    output=$(mktemp)
+    "$@" 2>&1 | tee "$output"
+    local status=${PIPESTATUS[0]}
     last_status=$status
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
@@ -25,7 +49,7 @@ step() {
     elif [ "$status" -eq 3 ]; then
         listed=$((listed + 1))
         echo "=== $name: open, every failure listed in signoff/pending, in $((SECONDS - start)) s"
-    elif listed_miss "$name"; then
+    elif listed_miss "$name" "$output"; then
         listed=$((listed + 1))
         echo "=== $name: failed, listed in signoff/pending, in $((SECONDS - start)) s"
     else
@@ -33,6 +57,7 @@ step() {
         failures+=("$name")
         echo "=== $name: FAILED in $((SECONDS - start)) s"
     fi
+    rm -f "$output"
 }
 
 verdict() {

@@ -95,6 +95,15 @@ command = "make check-targets-bank"
 says = "FAIL gsu_bank/slvt_share"
 needs = ["build/gsu_bank/results/asap7/gsu_bank/base/6_final.odb", "build/gsu_bank/results/asap7/gsu_bank/base/2_floorplan.odb"]
 
+# The full run's count of the target check, on the same copy: the SLVT share fails and no pending
+# row names it, so the step fails, though the file has rows for other target items
+[[fault]]
+name = "unlisted_target"
+build = "DATABASE=build/gsu_bank/results/asap7/gsu_bank/base/6_final.odb openroad -threads 4 -exit -no_init tests/faults/swap_slvt.tcl"
+command = "bash scripts/run_step.sh targets make check-targets-bank"
+says = "=== targets: FAILED"
+needs = ["build/gsu_bank/results/asap7/gsu_bank/base/6_final.odb", "build/gsu_bank/results/asap7/gsu_bank/base/2_floorplan.odb"]
+
 # The scan shift simulation, on a copy of the final netlist with two scan inputs swapped
 [[fault]]
 name = "swapped_scan_inputs"

@@ -27,15 +27,18 @@ export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# The flow reads the hand-off abstract of the partition, the one that sign-off reads.
+# The flow reads the hand-off abstract of the partition, the one that sign-off reads, and the
+# partition's functional model. The shift-mode check after placement sets BANK_MODE = shift_, for
+# the model that has the scan ports' arcs.
+BANK_MODE ?=
 export ADDITIONAL_LEFS = $(QUEUE_LEF) $(BANK_LEF)
-export ADDITIONAL_LIBS = $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_ss.lib
+export ADDITIONAL_LIBS = $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_$(BANK_MODE)ss.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # timing corners, with each macro's view of the corner
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_ss.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_ff.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_$(BANK_MODE)ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_$(BANK_MODE)ff.lib
 
 # floorplan
 # The partitions fill the core's corners, so the die follows from their size (the abstract's, or

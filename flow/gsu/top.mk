@@ -28,24 +28,26 @@ BANK_STAGES = $(addprefix $(BANK_RESULTS_DIR)/,6_final.odb 5_route.odb 4_cts.odb
 	3_6_place_repair_timing.odb 3_place.odb)
 BANK_DATABASE = $(firstword $(foreach database,$(BANK_STAGES), \
 	$(if $(shell [ $(database) -nt $(BANK_RESULTS_DIR)/2_floorplan.odb ] && echo current),$(database))))
-BANK_VIEW_FILES = $(addprefix $(BANK_VIEWS)/,gsu_bank.lef gsu_bank_flow.lef gsu_bank_ss.lib gsu_bank_tt.lib gsu_bank_ff.lib)
+BANK_VIEW_FILES = $(addprefix $(BANK_VIEWS)/,gsu_bank.lef gsu_bank_flow.lef gsu_bank_ss.lib gsu_bank_tt.lib gsu_bank_ff.lib \
+	gsu_bank_shift_ss.lib gsu_bank_shift_tt.lib gsu_bank_shift_ff.lib)
 
 bank-views: $(BANK_VIEW_FILES)
 
-# one OpenROAD session a corner, from database $(1) into folder $(2)
+# one OpenROAD session a mode and corner, from database $(1) into folder $(2)
 define WRITE_BANK_VIEWS
 	mkdir -p $(2)
-	for corner in SS TT FF; do \
-	  GSU_VIEWS=1 VIEW_CORNER=$$corner VIEW_ABSTRACT=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_OBSTRUCT="M1 M2 M3 M4 M5" \
-	  VIEW_FLOW_OBSTRUCT="M5 0.54" VIEW_SUPPLY_PIECE=5.4 VIEW_DATABASE=$(1) VIEW_SDC=flow/gsu_bank/func.sdc VIEW_DIR=$(2) \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  GSU_VIEWS=1 VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OBSTRUCT="M1 M2 M3 M4 M5" \
+	  VIEW_ABSTRACT=$$([ $$mode$$corner = funcSS ] && echo 1 || echo 0) \
+	  VIEW_FLOW_OBSTRUCT="M5 0.54" VIEW_SUPPLY_PIECE=5.4 VIEW_DATABASE=$(1) VIEW_SDC=flow/gsu_bank/$$mode.sdc VIEW_DIR=$(2) \
 	  VIEW_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	  openroad -no_init -no_splash -threads 4 -exit flow/lib/write_views.tcl \
-	    > $(2)/write_views_$$corner.log 2>&1 \
-	  || { tail -n 20 $(2)/write_views_$$corner.log; exit 1; }; \
-	done
+	    > $(2)/write_views_$${mode}_$$corner.log 2>&1 \
+	  || { tail -n 20 $(2)/write_views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 endef
 
-$(BANK_VIEW_FILES) &: $(BANK_DATABASE) flow/gsu_bank/func.sdc flow/lib/write_views.tcl
+$(BANK_VIEW_FILES) &: $(BANK_DATABASE) flow/gsu_bank/func.sdc flow/gsu_bank/shift.sdc flow/lib/write_views.tcl
 	@test -n "$(BANK_DATABASE)" || { echo "no placed gsu_bank database in $(BANK_RESULTS_DIR)"; exit 1; }
 	$(call WRITE_BANK_VIEWS,$(BANK_DATABASE),$(BANK_VIEWS))
 
@@ -112,6 +114,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/gsu/base
 top-place-checks:
 	for mode in func shift; do \
 	  CHECK_MODE=$$mode CHECK_SDC=flow/gsu/$$mode.sdc CHECK_DATABASE=3_6_place_repair_timing.odb \
+	  BANK_MODE=$$([ $$mode = func ] || echo shift_) \
 	  $(TOP_FLOW) run RUN_SCRIPT=flow/lib/place_checks.tcl RUN_LOG_NAME_STEM=3_7_checks_$$mode || exit 1; \
 	done
 	@untimed=$$(LC_ALL=C comm -12 $(TOP_REPORTS)/3_7_unconstrained_func.txt $(TOP_REPORTS)/3_7_unconstrained_shift.txt); \
@@ -122,20 +125,22 @@ top-place-checks:
 # views of the top for chip integration, from its final database
 QUEUE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,gsu.lef gsu_ss.lib gsu_tt.lib gsu_ff.lib)
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,gsu.lef gsu_ss.lib gsu_tt.lib gsu_ff.lib gsu_shift_ss.lib gsu_shift_tt.lib gsu_shift_ff.lib)
 
 top-views: $(TOP_VIEW_FILES)
 
-$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb flow/gsu/func.sdc flow/lib/write_views.tcl
+# Each mode's model takes the partition's model of the same mode and corner.
+$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb flow/gsu/func.sdc flow/gsu/shift.sdc flow/lib/write_views.tcl
 	mkdir -p $(TOP_VIEWS)
-	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner VIEW_ABSTRACT=$$([ $$corner = SS ] && echo 1 || echo 0) \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_ABSTRACT=$$([ $$mode$$corner = funcSS ] && echo 1 || echo 0) \
 	  VIEW_OBSTRUCT="M1 M2 M3 M4 M5 M6 M7 M8 M9" \
-	  VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_SDC=flow/gsu/func.sdc VIEW_DIR=$(TOP_VIEWS) \
-	  VIEW_MACRO_LIBS="$(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_$$(echo $$corner | tr A-Z a-z).lib" \
+	  VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_SDC=flow/gsu/$$mode.sdc VIEW_DIR=$(TOP_VIEWS) \
+	  VIEW_MACRO_LIBS="$(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_$$([ $$mode = func ] || echo shift_)$$lower.lib" \
 	  openroad -no_init -no_splash -threads 4 -exit flow/lib/write_views.tcl \
-	    > $(TOP_VIEWS)/write_views_$$corner.log 2>&1 \
-	  || { tail -n 20 $(TOP_VIEWS)/write_views_$$corner.log; exit 1; }; \
-	done
+	    > $(TOP_VIEWS)/write_views_$${mode}_$$corner.log 2>&1 \
+	  || { tail -n 20 $(TOP_VIEWS)/write_views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
 .PHONY: top-views

@@ -1,4 +1,4 @@
-# Abstract and Liberty timing model of a hardened partition, one corner a session
+# Abstract and Liberty timing model of a hardened level, one mode and corner a session
 
 set corner $::env(VIEW_CORNER)
 set database $::env(VIEW_DATABASE)
@@ -53,10 +53,16 @@ if {[file exists $spef]} {
 # The model would carry the source latency in every arc, and the top's tree gives its own.
 set_clock_latency -source 0 [all_clocks]
 
+# The functional model is DESIGN_CORNER.lib and the scan shift model DESIGN_shift_CORNER.lib, each
+# written from its own mode's SDC, because a model leaves out the arcs that its constraints disable
+# (scan_en and scan_in in functional mode).
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
-write_timing_model -library_name ${design}_[string tolower $corner] \
-  $view_dir/${design}_[string tolower $corner].lib
+set model ${design}_[string tolower $corner]
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "func"} {
+  set model ${design}_$::env(VIEW_MODE)_[string tolower $corner]
+}
+write_timing_model -library_name $model $view_dir/$model.lib
 
 # abstract
 # The abstract obstructs every layer that the level uses over its whole area (M1 to M5 for the

@@ -129,8 +129,12 @@ synthesis, and `signoff run --early` on the placed partition and the synthesized
 `N passed, N failed`.
 
 `make signoff` is the full run: both levels from this checkout to GDS, `signoff run` on each level, the project's own
-checks and the hand-off views. It takes several hours and ends with `N passed, N failed`, where a step whose misses
-are all in `signoff/pending` counts as listed, not passed. The top is built on timing views written from the
+checks and the hand-off views. It takes several hours and ends with `N passed, N failed`. A sign-off run that ends in
+SIGNOFF OPEN counts as listed, not passed. A project check that fails counts as listed only when it names each failing
+item in a `FAIL ITEM` line, its count line agrees, and `signoff/pending` has a row `CHECK:ITEM` for every one of them
+(`targets:ir/sum`, or `flat_timing:*/SS/insertion` with `*` for any part). Any other failure, such as a target or a
+flat timing class that no row names, fails the run. The sign-off fault `unlisted_target` runs the target check this
+way on a copy of the partition with every cell swapped to SLVT, and the step must fail. The top is built on timing views written from the
 partition's clock tree while the partition routes (8 threads beside the top's 7), and it is signed off on the views of
 the routed partition. Each flow stage and each sign-off run keeps a stamp in `build/stamps` with a hash of its input
 files, the tools, its level's thread count and the stage before it. A stage whose stamp is current is not run again,
@@ -146,7 +150,7 @@ the top's sign-off. The fourth full run took 4 h 2 min on this machine. The chec
 | `make scan-shift` | a shift through every scan chain of both levels on the final netlists (Icarus) |
 | `make xcheck`, `make xcheck-netlist` | a four-state simulation in which no control output is unknown after reset, on the RTL or the final netlists |
 | `make check-targets` | utilization against 52% and 48%, channel width, SLVT share, hold buffer area and static drop at each level |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty of each mode at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff` |
 
 Other targets: `make model` (Murphi models, outside CI), `make bank-eco-again` (the trial repair of the routed partition), `make bank-place`, `make top-place`, `make bank-views`, the
 stage targets of `flow/gsu_bank/bank.mk` and `flow/gsu/top.mk`, and `make pictures`.
