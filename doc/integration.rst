@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The unit ``gsu`` is a hard block of 265.68 x 214.38 um in ASAP7. It contains four copies of the bank partition
-``gsu_bank`` (126.144 x 81.0 um, each with eight ``fakeregfile_128x64`` SRAMs) about a horizontal spine, and five
+The unit ``gsu`` is a hard block of 275.184 x 210.33 um in ASAP7. It contains four copies of the bank partition
+``gsu_bank`` (130.896 x 77.76 um, each with eight ``fakeregfile_128x64`` SRAMs) about a horizontal spine, and five
 ``fakeregfile_64x64`` queue SRAMs at the west end of the spine. The chip takes the whole unit as one block: its
 abstract, its timing models and its assembled GDS. The partition's own views are handed over as well, because the
 top is built and signed off on them and they are what a flat timing run of both levels reads.
@@ -27,10 +27,10 @@ GDS                            ``gsu_bank.gds``, ``gsu.gds``    the final GDS; t
 Netlist                        ``gsu_bank.v``, ``gsu.v``        the final netlist, without supply ports
 SPEF at SS, TT and FF          ``<level>_<corner>.spef``        the sign-off run's extraction (one rule set in ASAP7, so
                                                                 the three are alike)
-Liberty, functional mode        ``<level>_<corner>.lib``         ``write_timing_model`` on the final database, the
-at SS, TT and FF                                                corner's SPEF and the functional SDC, one corner loaded
-                                                                in each session
-Liberty, scan shift mode        ``<level>_shift_<corner>.lib``   the same with the shift SDC
+Liberty, functional mode       ``<level>_<corner>.lib``         ``write_timing_model`` at SS, TT and FF on the final
+                                                                database, the corner's SPEF and the functional SDC, one
+                                                                corner loaded in each session
+Liberty, scan shift mode       ``<level>_shift_<corner>.lib``   the same with the shift SDC
 LEF abstract                   ``gsu_bank.lef``, ``gsu.lef``    ``write_abstract_lef`` in the SS session
 SDC by mode and corner         ``<level>_<mode>_<corner>.sdc``  ``scripts/handoff_sdc.tcl`` from the flow's SDC and the
                                                                 sign-off run's clock arrivals
@@ -78,7 +78,7 @@ north, ``u_bank2`` and ``u_bank3`` MX in the south, so lane k's pins of the four
 ============================================= ===== ========================================= =========================
 Partition pins                                Edge  Layers                                    Note
 ============================================= ===== ========================================= =========================
-``cmd_*``, ``rsp_*``, ``scan_*``, ``rst_n``   south M3 (1,279 pins) and M5 (877 pins) on      ordered by bit: bit b of
+``cmd_*``, ``rsp_*``, ``scan_*``, ``rst_n``   south M3 (1,288 pins) and M5 (868 pins) on      ordered by bit: bit b of
                                                     every second track                        the 16 lanes of
                                                                                               ``cmd_wdata`` beside bit
                                                                                               b of ``rsp_data``
@@ -105,10 +105,9 @@ Unit pins                                                  Edge  Layer  Interfac
 Abstracts
 ~~~~~~~~~
 
-The partition abstract obstructs M1 to M5 over its whole area and gives ``VDD`` and ``VSS`` as its M5 straps. It is
-the abstract with which the top is signed off. The top's own flow reads a copy of it whose M5 obstruction is only the
-0.54 um strip along the pin edge (with the supply straps written as 5.4 um pieces), and blocks the rest of M5 itself,
-because the global router derates the layer above a block's top obstruction. That copy is not handed off.
+The partition abstract obstructs M1 to M5 over its whole area and gives ``VDD`` and ``VSS`` as its M5 straps, written
+as abutting 5.4 um pieces. The top's own flow and its sign-off both read this abstract, and the top's global route
+stops if the abstract leaves any part of M5 open over the partition.
 
 The unit's abstract obstructs M1 to M9 over its whole area, since the unit routes on M1 to M7 and its grid takes M8
 and M9. Its supply pins are the M9 straps only. The abstract writer gives a supply pin every shape of its net, down
@@ -155,7 +154,7 @@ Resets and scan at the ports
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in ``clk``. It has no port budget.
 The SDC bounds it with ``set_max_delay 1000 -ignore_clock_latency`` and no hold check. ``req_ready``, ``st_ready`` and
-``res_valid`` are low in every cycle with ``rst_n`` low, whatever the clock does, and for two more ``clk`` edges
+``res_valid`` are low in every cycle with ``rst_n`` low, whatever the clock does, and through the third ``clk`` edge
 after it rises. ``hresetn`` is synchronous to ``hclk`` and is timed as an AHB input with 1.0 ns of input delay. The
 partition's ``rst_n`` is a synchronous input from a register of the top and never reaches a chip pin.
 
@@ -174,12 +173,12 @@ each delay as a number from the ideal clock edge at the clock port, with the clo
 - input delay = budget + mean arrival A (both ``-max`` and ``-min``);
 - output delay = budget - A.
 
-For example, ``cmd_wdata`` has a 650 ps input budget in the partition, and A is 283.6 ps at SS, so the SS file gives
-``set_input_delay -max 933.6``. ``res_data`` has a 450 ps output budget at the top, and A is 614.6 ps at SS, so the
-SS file gives ``set_output_delay -max -164.6``. The data must then be at the pin 1,164.6 ps after the edge at ``clk``,
-because the register that launched it is clocked 614.6 ps after that edge. A varies by corner (283.6 to 151.0 ps in
-the partition, 614.6 to 351.8 ps at the top), so one number for all corners would either move a hold check at SS by
-the difference (263 ps at the top) or hide one at FF, and the SDC is therefore written for each mode and corner. The
+For example, ``cmd_wdata`` has a 650 ps input budget in the partition, and A is 260.6 ps at SS, so the SS file gives
+``set_input_delay -max 910.6``. ``res_data`` has a 450 ps output budget at the top, and A is 625.4 ps at SS, so the
+SS file gives ``set_output_delay -max -175.4``. The data must then be at the pin 1,175.4 ps after the edge at ``clk``,
+because the register that launched it is clocked 625.4 ps after that edge. A varies by corner (260.6 to 138.2 ps in
+the partition, 625.4 to 376.9 ps at the top), so one number for all corners would either move a hold check at SS by
+the difference (248.5 ps at the top) or hide one at FF, and the SDC is therefore written for each mode and corner. The
 sign-off run itself times the ports from the register nearest the mean, which lies within 1 ps of it for ``clk`` and
 11 ps for ``hclk``. The generator also drops the clock ports' driving cell, as the Liberty models do, and keeps every
 exception and its comment from the flow's SDC.
@@ -187,14 +186,14 @@ exception and its comment from the flow's SDC.
 ========================================= ============ =========== ========================== ==========================
 Partition port                            Budget max   Budget min  SS / TT / FF max (ps)      SS / TT / FF min (ps)
 ========================================= ============ =========== ========================== ==========================
-``rst_n`` (in)                            300          20          583.6 / 499.2 / 451.0      303.6 / 219.2 / 171.0
-``cmd_*`` but ``cmd_wdata`` (in)          600          20          883.6 / 799.2 / 751.0      303.6 / 219.2 / 171.0
-``cmd_wdata`` (in)                        650          20          933.6 / 849.2 / 801.0      303.6 / 219.2 / 171.0
-``rsp_*`` (out)                           600          0           316.4 / 400.8 / 449.0      -283.6 / -199.2 / -151.0
+``rst_n`` (in)                            300          20          560.6 / 482.4 / 438.2      280.6 / 202.4 / 158.2
+``cmd_*`` but ``cmd_wdata`` (in)          600          20          860.6 / 782.4 / 738.2      280.6 / 202.4 / 158.2
+``cmd_wdata`` (in)                        650          20          910.6 / 832.4 / 788.2      280.6 / 202.4 / 158.2
+``rsp_*`` (out)                           600          0           339.4 / 417.6 / 461.8      -260.6 / -182.4 / -138.2
 ``scan_in``, ``func``                     600          20          as ``cmd_*``               as ``cmd_*``
 ``scan_out``, ``func``                    600          0           as ``rsp_*``               as ``rsp_*``
-``scan_en``, ``scan_in``, ``shift``       1000         0           1283.6 / 1199.2 / 1151.0   283.6 / 199.2 / 151.0
-``scan_out``, ``shift``                   1000         0           716.4 / 800.8 / 849.0      -283.6 / -199.2 / -151.0
+``scan_en``, ``scan_in``, ``shift``       1000         0           1260.6 / 1182.4 / 1138.2   260.6 / 182.4 / 138.2
+``scan_out``, ``shift``                   1000         0           739.4 / 817.6 / 861.8      -260.6 / -182.4 / -138.2
 ========================================= ============ =========== ========================== ==========================
 
 The partition budgets split one cycle at SS with OCV (970 ps after uncertainty) between the top's wire from its
@@ -240,18 +239,18 @@ all       3%          10.13%                sum of the worst of both levels
 ========= =========== ===================== ===================================================================
 
 The top's check counts each partition at its own measured power, drawn at its M5 pins, and each SRAM at 4 mW. The
-unit drew 408.2 mW in the sign-off power run of r15. The analysis puts each partition's current on its whole M5
-straps, which sends most of it through the top's straps near the partition's middle (67 mV there). In a grid trial on
-r6 the same current spread over the straps in 5.4 um pieces gave 13 mV. The drop of the release run is from the
-release run.
+unit drew 408.2 mW in the sign-off power run of r15. The analysis puts a block's current at the middle of each
+supply pin shape, and r15's abstract gave each strap as one shape, which sent most of it through the top's straps
+near the partition's middle (67 mV there). The abstract now gives each strap as 5.4 um pieces. On r15's routed top
+with that abstract the same analysis gave 11.5 mV (1.65%) on VDD, and VSS was not run. The drop of the release run
+is from the release run.
 
 Estimates
 ---------
 
 The kit's SRAM Liberty (``fakeregfile_64x64``, ``fakeregfile_128x64``) is a typical view, used at every corner with
-a 10% derate either way. Every timing figure at an SRAM pin is therefore an estimate. That includes the partition's
-worst setup (-82.0 ps at SS) and hold (-20.1 ps at FF), which are both into the SRAM write data, and the top's paths
-into and out of the queue SRAMs. The ports of both levels are registered, so the port arcs of the Liberty models
+a 10% derate either way. Every timing figure at an SRAM pin is therefore an estimate, in the partition and on the
+top's paths into and out of the queue SRAMs. The ports of both levels are registered, so the port arcs of the Liberty models
 start or end at port registers and do not reach an SRAM.
 
 The unit's own sign-off timing reads the partition's Liberty, and its IR drop draws each partition's measured power

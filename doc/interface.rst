@@ -15,11 +15,13 @@ Port         Clock     Function
 ============ ========= ================================================================================
 ``clk``      --        Core clock, 1.0 ns in functional mode, 10 ns in scan shift
 ``rst_n``    async     Core reset, active low, asserted asynchronously, released through a synchronizer
-``hclk``     --        AHB clock, 2.0 ns, asynchronous to ``clk``, 10 ns in scan shift
+``hclk``     --        AHB clock, 1.6 to 2.5 ns, asynchronous to ``clk``, 10 ns in scan shift
 ``hresetn``  ``hclk``  AHB reset, active low, synchronous to ``hclk``
 ============ ========= ================================================================================
 
 All timing below is in rising edges of the named clock. Cycle counts on the core ports are in ``clk`` cycles.
+Timing is signed off with ``hclk`` at 2.0 ns. ``hclk`` may stop between AHB transfers while the core goes on working,
+but after a core reset ``req_ready`` rises only once ``hclk`` runs again.
 
 Request port (west edge, ``clk``)
 ---------------------------------
@@ -54,6 +56,9 @@ Signal          Dir   Width   Meaning
 ``st_ready``    out   1       The unit takes the beat at this edge if ``st_valid`` is high
 ``st_data``     in    1024    Lane k data at bits 64k+63 to 64k
 =============== ===== ======= ===============================================================
+
+A beat is accepted at a rising edge of ``clk`` where ``st_valid`` and ``st_ready`` are both high, with ``st_data`` as
+presented at that edge. The sender may change or drop an offered beat that was not accepted.
 
 Store data beats are taken in order, and the i-th accepted beat belongs to the i-th accepted store request, including a
 store that has no active lane. The port is decoupled from the request port. A beat may be accepted before its store
@@ -135,6 +140,7 @@ Registers
 ---------
 
 Only bits 11 to 2 of ``haddr`` are decoded. Unlisted words read as zero and ignore writes, with an OKAY response.
+Writes to CONFLICTS and STATUS are ignored with an OKAY response as well.
 
 =========== ========== ====== ========= ===================================================================
 Offset      Name       Access Reset     Fields
@@ -150,22 +156,31 @@ BOUND
    acknowledges the new value. A request accepted after that edge is checked against the new bound. For requests
    accepted while the write is in progress the order is free. Requests accepted earlier keep the result of the check
    against the bound they saw, wherever they are in the queue. A write gets an
-   ERROR and has no effect if ``hclk`` sees the core reset (see Resets) before the acknowledge arrives. Note that the
-   core can enter reset after it has taken the value and before its acknowledge reaches ``hclk``. The write then
-   completes OKAY, and the core gets the value again by the resend after its reset. A write that starts before the
-   link has returned after ``hresetn`` waits for it, and its value is sent in place of the reset value, so
-   ``req_ready`` rises with the written value and never with 0x1000.
+   ERROR and has no effect if ``hclk`` sees the core reset (see Resets) before the acknowledge arrives. The core can
+   enter reset after it has taken the value and before its acknowledge reaches ``hclk``. The write then completes
+   OKAY if its acknowledge reaches ``hclk`` before ``hclk`` sees the reset, and the core gets the value again by the
+   resend. Otherwise it ends in ERROR as above, and at the rated clocks no request checked against the value it left
+   in the core reaches the memory before the reset drops it.
+
+   After ``hresetn``, the ``hclk`` side first sends a bound at the sixth ``hclk`` edge with ``hresetn`` high. A write
+   whose address phase is at one of the first four ``hclk`` edges with ``hresetn`` high waits for the link and is sent
+   in place of the reset value, so ``req_ready`` rises with the written value and never with 0x1000. A later write may
+   find 0x1000 sent first. ``req_ready`` then rises about 14 ns after ``hresetn`` rises, and the write's value follows.
 
 FAULT
    The core records the first faulting request: its tag, the lowest faulting lane and that lane's index. Later faults
    are not recorded while valid is set. A write with bit 31 set clears the record, with ``hreadyout`` held low until the
    core acknowledges. A fault of a request accepted after the clear's data phase ends is recorded. For requests accepted while the clear is in progress the order is free. A write
-   with bit 31 clear has no effect. A write while the core is in reset gets an ERROR. A read returns the core's record as
-   copied into ``hclk``, which lags the core by a few cycles of each clock.
+   with bit 31 clear has no effect. A clear while the core is in reset gets an ERROR. A read returns the core's record
+   as copied into ``hclk``. A change in the core waits at most for the copy in flight to be acknowledged and for its
+   own copy to cross, so the copy lags the core by at most 7 ``hclk`` cycles plus 2 ``clk`` cycles, with one cycle
+   more for each synchronizer whose first flop misses (16 ns with ``hclk`` at 2.0 ns and ``clk`` at 1.0 ns).
 
 CONFLICTS
-   Adds ``n - 1`` for every request that leaves the issue stage, and wraps at 2^32. A read returns a copy that lags the
-   core by a few cycles. It reads zero after either reset until the core sends its first copy.
+   Adds one in every issue cycle after a request's first (``n - 1`` for each request), so a read during a request's
+   replay shows part of its ``n - 1``. It wraps at 2^32. A read returns a copy that lags the core by at most 7
+   ``hclk`` cycles plus 2 ``clk`` cycles, with one cycle more for each synchronizer whose first flop misses, as for
+   FAULT. It reads zero after either reset until the core sends its first copy.
 
 STATUS
    Bit 0 is high when the core holds the bound that BOUND shows and no bound transfer is in progress, so it is low
@@ -176,23 +191,28 @@ Resets
 ------
 
 ``rst_n`` alone (core reset)
-   The core stops at once. ``req_ready``, ``st_ready`` and ``res_valid`` are low in every cycle in which ``rst_n`` is low,
-   whatever the clock does, and stay low for two more ``clk`` edges after it rises. Queued and in-flight requests and held
-   store data beats are dropped without result beats. A store that was in flight may or may not have been written, one
-   element at a time, so each element that it names holds afterwards either its old value or the value that the store
-   would have written. A store whose data beat had not been accepted writes nothing. The fault record and the conflict
-   counter are cleared in the core. ``hclk`` sees the core reset through a two-flop synchronizer, at the third ``hclk``
-   edge after ``rst_n`` falls, or the fourth if the first flop misses the fall. From that edge FAULT and CONFLICTS read
-   zero until the core sends new copies, STATUS[0] is low, and a BOUND write or a FAULT clear that is waiting, or that
-   starts while ``hclk`` still sees the core reset, gets an ERROR. For example, with ``rst_n`` falling 0.3 ns after
-   ``hclk`` edge 0 while a BOUND write waits, the transfer ends at edge 5 after the two ERROR cycles that follow edges 3
-   and 4. BOUND keeps its value and is sent to the core again, and ``req_ready`` rises only when the core holds it.
+   The core stops at once. ``req_ready``, ``st_ready`` and ``res_valid`` are low in every cycle in which ``rst_n`` is
+   low, whatever the clock does, and stay low through the third ``clk`` edge after it rises. ``st_ready`` is high
+   after that edge, so a beat can first be accepted at the fourth. Queued and in-flight requests and held store data
+   beats are dropped without result beats. A store that was in flight may or may not have been written, one element
+   at a time, so each element that it names holds afterwards either its old value or the value that the store would
+   have written. A store whose data beat had not been accepted writes nothing. The fault record and the conflict
+   counter are cleared in the core. ``hclk`` sees the core reset through a two-flop synchronizer, at the third
+   ``hclk`` edge after ``rst_n`` falls, or the fourth if the first flop misses the fall. From that edge STATUS[0] is
+   low, and FAULT and CONFLICTS read zero until the core sends new copies.
+
+   A BOUND write or a FAULT clear that is waiting at that edge, or that starts at or before the second ``hclk`` edge
+   after the core leaves reset, gets an ERROR. The core leaves reset at the second ``clk`` edge after ``rst_n`` rises,
+   and each of these edges comes one later where a synchronizer's first flop misses. A later transfer waits for the
+   link and completes OKAY. For example, with ``rst_n`` falling 0.3 ns after ``hclk`` edge 0 while a BOUND write
+   waits, the transfer ends at edge 5 after the two ERROR cycles that follow edges 3 and 4. BOUND keeps its value and
+   is sent to the core again, and ``req_ready`` rises only when the core holds it.
    Reads are answered.
 
 ``hresetn`` alone (AHB reset)
-   The registers return to their reset values at the first ``hclk`` edge with ``hresetn`` low. ``hreadyout`` is high
-   and ``hresp`` low while ``hresetn`` is low, and a transfer in progress is abandoned. The core gets the reset from an
-   ``hclk`` register that samples ``hresetn``, through a reset synchronizer and a two-flop synchronizer in ``clk``. At
+   The registers return to their reset values at the first ``hclk`` edge with ``hresetn`` low. From that edge
+   ``hreadyout`` is high and ``hresp`` low while ``hresetn`` stays low, and a transfer in progress is abandoned. The
+   core gets the reset from an ``hclk`` register that samples ``hresetn``, through a reset synchronizer and a two-flop synchronizer in ``clk``. At
    the third ``clk`` edge after the first ``hclk`` edge with ``hresetn`` low, or the fourth if the first flop misses
    the change, the core clears its fault record and its conflict count and stops holding a bound, and ``req_ready``
    falls one edge later. The record stays clear until ``req_ready`` rises again, so FAULT never shows the fault of a

@@ -255,8 +255,8 @@ lie between bytes 3 and 4. Only the lane offsets, the element selects, the slot 
 enables and the word address run the whole width. Every write enables all eight macros. The macro's Liberty charges
 its write clock's energy on every edge whatever the enable, so no power figure shows this, and SRAM power is an
 estimate. The control pins and ``clk`` sit in the middle of the edge (``clk`` on M5 at x = 65.436 um).
-Pins use every second track of M3 (1,279 pins) and of M5 (878 pins), keep a free track beside each M5 supply strap, and
-average 0.057 um apart. Lane k's pins line up in x in all four copies, because the south copies are mirrored about x.
+Pins use every second track of M3 (1,288 pins) and of M5 (869 pins with ``clk``), keep a free track beside each M5
+supply strap, and average 0.057 um apart. Lane k's pins line up in x in all four copies, because the south copies are mirrored about x.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -335,30 +335,35 @@ overflows on M4 and M6 (the store broadcast eastward and the returns toward the 
 partitions, where M6 is the only horizontal layer), which is the next floorplan problem.
 
 The partition abstracts obstruct M1 to M5, so the top routes over them on M6 and M7, and the grid takes M8 and M9 up
-to the bump array, with each rail's bumps every 30 um and one feed point per bump. The global router derates the
-layer above a block's top obstruction by about 40%, so the top's own flow reads a copy of the abstract whose M5
-obstruction covers only the 0.54 um strip along the pin edge, and blocks M5 over the rest of each partition with
-routing blockages that stop at the partition's supply straps. Hand-off keeps the abstract that obstructs M1 to M5.
+to the bump array, with each rail's bumps every 30 um and one feed point per bump. The top's own flow reads the
+hand-off abstract, which obstructs M1 to M5 over the whole partition, and its global route stage stops if the abstract
+leaves any part of M5 open over the partition.
 
 Clock tree and power budgets
 ----------------------------
 
-The H-tree is a script of its own (``flow/gsu/htree.tcl``). From ``clk`` at mid-south a root buffer drives a trunk
-north through the column channel to a buffer at the spine centre, whose two arms run along the spine to a buffer at
-each column centre, under the partitions' clock pins. Each column buffer drives three equal leaves: one to the north
-partition's clock pin, one to the south one, and a spine tap whose wire (24.13 um) and load (a BUFx12) copy theirs.
-A spine tap taken straight from the centre would skip the column buffer and 72 um of wire, about 50 ps early against
-the 15 ps limit on tap arrivals, so the matched leaf is required. Every H-tree buffer is an LVT BUFx12 at a fixed site.
-The script finds the partitions, their clock pins and the column centres in the database.
+The H-tree is a script of its own (``flow/gsu/htree.tcl``), and it is built before the tree builder runs. From ``clk``
+at mid-south a root buffer drives a trunk north through the column channel to a buffer at the spine centre, whose two
+arms run along the spine to a buffer at each column centre, under the partitions' clock pins. Each column buffer
+drives four leaf buffers placed beside it. Two of them drive the north and south partitions' clock pins over about
+24 um of wire. The other two are spine taps, whose wires run 30 to 35 um along the spine to a buffer at a quarter point
+of that half. Every H-tree buffer is an LVT BUFx12 at a fixed site, and the script finds the partitions, their clock
+pins and the column centres in the database.
 
-The tree builder cannot build an H-tree to given taps, so the order is reversed. The partitions' clock pins and the
-SRAMs' clock pins are taken off ``clk`` first, the tree builder then makes the spine's own tree from ``clk``, and the
-H-tree script goes in above it: the tree builder's top buffers are removed down to the first level that has branches
-on both sides of the die centre, and each branch is moved to the spine tap of its side. The SRAMs then get a BUFx12
-each (LVT, as every clock buffer), fed from the net that feeds the nearest register leaf buffer, so that they sit at the depth of the flops. Hung
-straight on a leaf net, the partition's SRAMs were clocked 240 ps after its flops at SS (their two clock pins are
-25 fF each, 32 um from the nearest row). After the tree the SDC is read again, so the port budgets count from the
-mean register arrival on the built tree, and timing is repaired with both corners loaded.
+The taps match the partition pins because both are driven by the same kind of buffer at the column centre, from the
+same column net. The extra 6 to 11 um of a tap's wire cost about a picosecond on the clock layers, against the 15 ps
+limit on tap arrivals. A tap taken straight from the centre buffer would skip the column buffer and its 72 um of
+wire and arrive about 50 ps early, so the taps hang below the column buffer.
+
+The partitions' clock pins and the queue SRAMs' clock pins are taken off ``clk`` first. The H-tree script then moves
+every spine register and clock gate to the quarter point nearest to it, and the tree builder makes only the four
+quarter trees below the quarter-point buffers (and the tree of ``hclk``). The tree builder leaves the H-tree as it is.
+After the tree, each SRAM gets a BUFx12 of its own (LVT, as every clock buffer), fed from the net that feeds the
+nearest register leaf buffer, so that it sits at the depth of the flops. Hung straight on a leaf net, the partition's
+SRAMs were clocked 240 ps after its flops at SS (their two clock pins are 25 fF each, 32 um from the nearest row).
+The spine's registers are then matched to the partitions' own insertion, read from the partition's slow model, with
+delay cells in front of the cells that drive the early ones. After the tree the SDC is read again, so the port budgets
+count from the mean register arrival on the built tree, and timing is repaired with both corners loaded.
 
 Clock buffers and clock gates are LVT at both levels. With RVT cells the partition's registers sat 222 to 293 ps
 from its clock pin at SS (placement estimates, clock wires on M5), over the 250 ps that the budget gives the
