@@ -46,7 +46,14 @@ signoff_stage() {
     KEEP_FAILED=1 step "$name" keyed "$name" "$@"
 }
 
-branch_counts() {
+# A branch runs in a subshell of its own and counts only its own steps, since the steps before
+# the branches are already in this shell's counts.
+branch() {
+    passed=0
+    failed=0
+    listed=0
+    failures=()
+    "$1" >"$run_dir/$1.log" 2>&1
     echo "$passed $failed $listed ${failures[*]:-}" >"$run_dir/$1.counts"
 }
 
@@ -145,9 +152,9 @@ checks() {
 }
 
 if [ "$tree_status" -eq 0 ]; then
-    ( partition >"$run_dir/partition.log" 2>&1; branch_counts partition ) &
-    ( top >"$run_dir/top.log" 2>&1; branch_counts top ) &
-    ( checks >"$run_dir/checks.log" 2>&1; branch_counts checks ) &
+    branch partition &
+    branch top &
+    branch checks &
     wait
     cat "$run_dir/partition.log" "$run_dir/top.log" "$run_dir/checks.log"
     for branch in partition top checks; do
