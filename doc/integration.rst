@@ -9,8 +9,8 @@ top is built and signed off on them and they are what a flat timing run of both 
 
 ``make handoff`` writes every view from the final database of each level, and the SPEF and the clock arrivals in the
 SDC from the sign-off run of that same database. It stops if the database of the sign-off run is not the final one.
-The figures on this page are from the last full run, partition run 21 and top run r15 at commit ef0147a
-(``runs/index.rst``), and are replaced by those of the release run. Nothing is signed off yet. The partition ends in
+The figures on this page are from the fourth full run, the last one with a routed top, partition run 21 and top
+run r15 at commit ef0147a (``runs/index.rst``), and are replaced by those of the release run. Nothing is signed off yet. The partition ends in
 SIGNOFF PASS and the top in SIGNOFF FAIL, and every miss of the top is listed in ``signoff/pending``.
 
 Views
@@ -66,8 +66,9 @@ placement is read. ``make handoff-readback-planted`` shows that the read-back fa
 partition abstract, a port that does not exist in one partition SDC, the setup and hold checks taken out at
 ``scan_en`` in the partition's shift model at TT, and one partition placed twice and one queue SRAM taken out of the
 top's GDS. ``make handoff HANDOFF_LEVELS=gsu_bank`` hands off and reads back the partition alone, and the planted
-target takes the same setting. On the views of run 21 and r15 the read-back passes 20 items, and on the planted
-copy it fails the four items that hold a planted fault, each naming it.
+target takes the same setting. On the partition of run 24 alone the read-back passes 18 items, and on the planted
+copy it fails the three items that hold a planted fault, each naming it. The whole hand-off was last built from run
+21 and r15, before the shift models, when the read-back passed 20 items and failed the four planted items.
 
 Pins
 ----

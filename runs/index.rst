@@ -59,6 +59,8 @@ gsu       htree-pre  H-tree route     n/a       n/a       n/a         n/a       
 gsu_bank  23         GDS, sign-off    +4.6      0         +18.2 (FF)  0             0         3,282 / 5,529
 gsu       r16        detailed route   -3.0      -18.7     +4.2 (tree) 355           461       stopped: H-tree wires lost
 gsu       eco-r15    detailed route   -111.6    -28,600   -6.0        371           260,134   r15 routed, stopped
+gsu_bank  24         GDS, sign-off    +4.6      0         +18.2 (FF)  0             0         3,282 / 5,529
+gsu       r17        detailed route   -10.7     -151.2    +3.4 (tree) 465           895       stopped: H-tree wires lost
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are
@@ -113,3 +115,7 @@ the router had dropped the held H-tree wires, so r16 has no routed database, sig
 Trial eco-r15 is the repair after routing on a copy of r15's routed database, its slack the resizer's own on the
 placement estimate, its overflow the incremental global route's and its DRC column the router's count after its
 first round, where it was stopped (``runs/gsu/top-route.rst``).
+Run 24 and r17 are the sixth full run, ``make signoff`` at c24e7cd from an empty build folder on a new machine, with
+shift-mode timing models beside the functional ones. Run 24's figures come from its sign-off run and equal run 23's.
+r17's slack is the tree step's and its DRC column the router's count after six rounds. Its route stage stopped as
+r16's did, so r17 has no routed database (``runs/gsu/top-route.rst``, ``runs/gsu_bank/route.rst``).

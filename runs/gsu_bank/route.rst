@@ -646,3 +646,44 @@ violation after its seventh round, the route stage took 1,723 s at eight threads
 Every figure equals run 22's: setup +4.6 ps at SS, hold +18.2 ps, clock latency 201.0 ps, clock skew 56.8 ps, port
 skew 36.9 ps, clock slew 27.9 ps, cell area 3,282.2 um2 and static drop 0.558%, so the flow repeats at a fixed
 thread count from the same placement.
+
+Run 24: the sixth full run
+--------------------------
+
+Run 24 is the partition of ``make signoff`` at c24e7cd, from an empty build folder on a new machine. Its stages
+through the tree ran first from a clone at e4fb81e, whose partition files are the same, and the full run went on
+from their stamps. Only the views changed, which now hold a scan shift model beside the functional one at each
+corner (``gsu_bank_shift_<corner>.lib``, written from the shift SDC). The router ended with no violation, the route
+stage took 1,543 s at eight threads beside the top, and sign-off took 531 s::
+
+   SIGNOFF PASS gsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every figure equals run 23's: setup +4.6 ps at SS, hold +18.2 ps, cell area 3,282.2 um2, static drop 0.558%, and
+``runs/signoff.csv`` did not change. The faults group passed four of four, with the new fault ``unlisted_target``,
+which runs the target check through the full run's step counter on a copy with every cell swapped to SLVT::
+
+   FAIL gsu_bank/slvt_share                      100.0%     limit 25.0%          23770 of 23770 cells, ...
+   targets: 3 items, 1 failed
+   === targets: gsu_bank/slvt_share is not in signoff/pending
+   === targets: FAILED in 1 s
+
+On the clean copy the same command passed (``targets: 3 items, 0 failed``). Before this change a failing target
+check counted as listed whenever ``signoff/pending`` had a row keyed ``targets``, whatever item failed.
+
+The top of this run had no final database, so the hand-off was run for the partition alone (``make handoff
+HANDOFF_LEVELS=gsu_bank``, 119 s at three threads). The read-back passed 18 of 18 items, among them the new check of
+each shift model::
+
+   PASS gsu_bank/liberty_ports/shift_ss/scan_checks: setup and hold checks on all 9 scan inputs
+   PASS gsu_bank/liberty_ports/shift_tt/scan_checks: setup and hold checks on all 9 scan inputs
+   PASS gsu_bank/liberty_ports/shift_ff/scan_checks: setup and hold checks on all 9 scan inputs
+   handoff read-back: 18 passed, 0 failed
+
+The functional models have checks at the eight ``scan_in`` bits, which the partition's functional SDC times with the
+command budgets, and none at ``scan_en``, which it holds at 0. ``make handoff-readback-planted
+HANDOFF_LEVELS=gsu_bank`` failed the three items that hold a planted fault, among them the shift model at TT with its
+checks at ``scan_en`` taken out::
+
+   FAIL gsu_bank/liberty_ports/shift_tt/scan_checks: no setup and hold check on 1 of 9 scan inputs: scan_en
+   handoff read-back: 15 passed, 3 failed
+   the read-back failed on every planted fault

@@ -17,61 +17,61 @@ the partitions, whose own wiring stays on M1 to M5. The routed partition alone (
 
 ## Status
 
-The design is not signed off. The last full run is the fifth, `make signoff` at 1240489 from an empty build folder
-(partition run 23, top run r16). The partition ended in SIGNOFF PASS again, now with LVT clock cells (setup +4.6 ps,
-hold +18.2 ps, clock latency 201.0 ps). The top did not reach sign-off: its route stage stopped after six rounds of
-detailed routing (overflow 355 at global route, 461 router violations), because the detailed router had dropped the
-held H-tree wires and the flow's check found those nets unrouted. The run kept no routed top and ended 28 passed and
-2 failed. The top's figures in the table below are therefore still those of the fourth run (r15), and every miss of
-r15 stays in `signoff/pending`. A design with open items is not signed off.
+The design is not signed off. The last full run is the sixth, `make signoff` at c24e7cd from an empty build folder
+(partition run 24, top run r17). The partition ended in SIGNOFF PASS with every figure of run 23 (setup +4.6 ps,
+hold +18.2 ps, clock latency 201.0 ps). The top stopped in its route stage after six rounds of detailed routing
+(overflow 465 at global route, 895 router violations), as r16 did, because the detailed router drops the held H-tree
+wires and the flow's check then finds those nets unrouted. The run kept no routed top. It printed `28 passed, 2
+failed`, a count in which each of the five steps before the run's three branches was counted four times, once in the
+run and once more in each branch. Thirteen steps passed, and each branch now counts only its own steps. The top's figures in the table below are therefore still those of the fourth run (r15), and every
+miss of r15 stays in `signoff/pending`. A design with open items is not signed off.
 
-What the fifth run and this round of work changed and gained:
+What the sixth run and this round of work changed and gained:
 
-- The partition abstract writes its supply straps as 5.4 um pieces, so the static drop analysis spreads each
-  partition's current along its straps. On r15's routed top the VDD drop fell from 9.57% to 1.65% with the same
-  analysis (`runs/gsu/top-route.rst`, probe ir-pieces). r16 is the first top built on this abstract, but it has no
-  sign-off yet.
-- The H-tree is routed alone and held as special nets before the signal route. It survived the global route, which
-  left it straight on M6 and M7, but the detailed router drops special nets' routing when it writes its result
-  (`runs/gsu/clock.rst`). A step that lays the saved wires again after the detailed route is the next fix.
-- The core's fault record stays clear while the AHB link is down (design review case 41), with a bench that delays
-  the reset's fall into the core (`make reset-link`, in CI), and a bench run covers a BOUND write abandoned by
-  `hresetn` (case 42).
+- A failed project check counts as listed only when `signoff/pending` names every failing item (see Test command).
+  The sign-off fault `unlisted_target` shows the step failing on an SLVT share that no row names.
+- Every level's Liberty model is written for each mode: `<level>_<corner>.lib` from the functional SDC and
+  `<level>_shift_<corner>.lib` from the shift SDC, which alone has setup and hold checks at `scan_in` and `scan_en`.
+  The hand-off read-back checks them. The top had no final database in this run, so only the partition was handed
+  off (`make handoff HANDOFF_LEVELS=gsu_bank`, read-back 18 of 18, and the planted copy failed on a shift model
+  without its `scan_en` checks, `runs/gsu_bank/route.rst`). The top's shift models are written by the same steps but
+  have not been built.
+- The interface, plan and integration notes state the reset, register and clock rules as the design behaves.
 
 Still open, besides every row of `signoff/pending`:
 
-- The held H-tree wires must survive the detailed route (see above); until then a full run cannot route the top.
+- The held H-tree wires must survive the detailed route. Until then a full run cannot route the top (r16 and r17).
 - No repair follows routing at the top, whose slew and capacitance misses and part of its setup come from wires that
   routing lengthened. A trial of the partition's repair stage on r15's routed top (eco-r15) sent the detailed router
   over the whole top (260,134 violations after its first round) and was stopped. The partition's repair after routing exists but its resizer judges nets by its own estimate
   (`runs/gsu_bank/route.rst`).
-- The top's port registers lie outside their one-sided windows at the tree step (2,753 of 3,372 input and 1,037 of
-  1,051 output port registers in r16).
-- The global route overflow (355 edges in r16) lies mostly along the south-west partition's spine edge below the queue
-  SRAMs.
+- The top's port registers lie outside their one-sided windows at the tree step (2,817 of 3,372 input and 1,051 of
+  1,051 output port registers in r17).
+- The global route overflow (465 edges in r17, 355 in r16) lies mostly on M6 and M7. In r16 most of it was along the
+  south-west partition's spine edge below the queue SRAMs.
 
-The top's figures in the table come from the fourth run (r15, with partition run 21) unless the source says otherwise, because the fifth run's top has no sign-off.
+The top's figures in the table come from the fourth run (r15, with partition run 21) unless the source says otherwise, because neither the fifth nor the sixth run's top has a sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns | partition +2.3 ps; top -582.1 ps (1,705 endpoints, the bound compare); flat -607.5 ps into a partition's store data register, -582.1 ps in the spine | partition sign-off run 21, top sign-off r15, flat timing on r15 with run 21 |
-| Hold at every corner | 0 ps | partition +9.6 ps; top -98.1 ps at SS (store buffer), output hold -19.3 ps at FF; flat -98.1 ps in the spine | same |
+| Core clock at SS, 5% OCV | 1.0 ns | partition +4.6 ps; top -582.1 ps (1,705 endpoints, the bound compare); flat -607.5 ps into a partition's store data register, -582.1 ps in the spine | partition sign-off run 24, top sign-off r15, flat timing on r15 with run 21 |
+| Hold at every corner | 0 ps | partition +18.2 ps; top -98.1 ps at SS (store buffer), output hold -19.3 ps at FF; flat -98.1 ps in the spine | same |
 | Load latency, queue empty, no conflict | at most 18 cycles | 16 cycles | bench `workload`, top sign-off r15 |
 | Throughput with no bank conflict | 1 request per cycle | 1.00 cycles per request | bench `workload` |
 | Excess issue cycles over the busiest bank's lines | 0 | 0 | bench `workload` |
-| Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | top 100% of lines and branches; partition 100% and 100% with its own bench | top sign-off r15, partition sign-off run 21 |
+| Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | top 100% of lines and branches; partition 100% and 100% with its own bench | top sign-off r15, partition sign-off run 24 |
 | Mutants caught | 85% of all, 70% in control (sign-off limits) | top 29 of 30 (96.7%) and 18 of 20 in control (90%); survivors read in `runs/mutants.rst` | top sign-off r15 |
-| Partition utilization | 52% at the start | 52.2% at the start, 55.7% routed | `scripts/check_targets.sh`, run 21 |
+| Partition utilization | 52% at the start | 52.2% at the start, 55.8% routed | `scripts/check_targets.sh` and sign-off, run 24 |
 | Spine utilization | 48% at the start | 47.7% at the start, 55.0% routed | `scripts/check_targets.sh`, r15 |
-| Outline | about 1.3 times as wide as tall | 275.184 x 210.33 um (1.308), partition 130.896 x 77.76 um | r15 and run 21 |
+| Outline | about 1.3 times as wide as tall | 275.184 x 210.33 um (1.308), partition 130.896 x 77.76 um | r15 and run 24 |
 | Channel between partition columns | at most 10 um | 9.072 um | r15 |
-| SLVT share | at most 25% a level | partition 17.0%, top 12.0% of cells | `scripts/check_targets.sh`, run 21 and r15 |
-| Hold buffer area | under 10% of cell area a level | partition 6.76% (2,183 cells), top 3.37% (2,104) | same |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.558%, top 9.574% with the partitions' power counted, sum 10.132%; top 1.65% on VDD with the pieced abstract (probe on r15, VSS not run) | sign-off of run 21 and r15; probe ir-pieces |
+| SLVT share | at most 25% a level | partition 17.1%, top 12.0% of cells | `scripts/check_targets.sh`, run 24 and r15 |
+| Hold buffer area | under 10% of cell area a level | partition 6.72% (2,164 cells), top 3.37% (2,104) | same |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.558%, top 9.574% with the partitions' power counted, sum 10.132%; top 1.65% on VDD with the pieced abstract (probe on r15, VSS not run) | sign-off of run 24 and r15; probe ir-pieces |
 | H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 108.8 ps apart at SS (85.7 at FF), insertion 779.1 ps at SS (486.2 at FF), skew 225.7 ps at SS (158.7 at FF) | flat timing on r15 with run 21 |
-| Detailed routing | no violation | partition none (run 21); top 404 after six rounds (r15) | run records |
-| Global route overflow | 0 | partition 0 (run 21); top 391 (r15) | run records |
-| Sign-off | SIGNOFF PASS at every level | partition PASS (runs 21 and 23); top FAIL (r15), not reached in r16; misses in `signoff/pending` | sign-off runs |
+| Detailed routing | no violation | partition none (run 24); top 404 after six rounds (r15) | run records |
+| Global route overflow | 0 | partition 0 (run 24); top 391 (r15) | run records |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (runs 21, 23 and 24); top FAIL (r15), not reached in r16 or r17; misses in `signoff/pending` | sign-off runs |
 
 `LINE_ELEMS` is 8: with 4 the partition has 15,563 cells at synthesis against 19,639, further from the planned 26,000.
 
@@ -87,6 +87,11 @@ The top's figures in the table come from the fourth run (r15, with partition run
   leftovers. In r11 it stayed at 6 GB, and the peaks of r14 and r15 were not recorded. Its cause is not known.
 - The top is built on timing views of the partition's clock tree, not of the routed partition, so its own hold
   repair does not see the routed partition's clock latency.
+- The top's timing reads the partition's functional model everywhere but in the shift-mode check after placement.
+  The tree step's shift-mode repair has it loaded as well, so it repairs no hold from the top's scan flops into the
+  partitions' `scan_in` pins. Sign-off's shift mode reads it too, because a `[[macro]]` entry takes one Liberty model
+  a corner for every mode (pending row `top_shift_model`, a tool limit). Flat timing in shift mode, which reads the
+  partition's netlist and parasitics, stands in for these paths.
 - The four-state check of the netlists does not judge the control outputs while the scan chains are flushed, since
   flops that no reset clears shift through them (the interface says so for shift mode).
 
@@ -142,7 +147,7 @@ so a run that was stopped goes on from the last finished stage, from any checkou
 file reruns its stage and all that follow. The project's own checks always run. They start once the partition's
 sign-off has ended and the top's sign-off has extracted its parasitics, and run beside the rest of the top's
 sign-off, except the targets check, which reads both levels' static drop from their sign-off reports and runs after
-the top's sign-off. The fourth full run took 4 h 2 min on this machine. The checks are also targets of their own:
+the top's sign-off. The fourth full run took 4 h 2 min on this machine, and the sixth 3 h 2 min to the top's route stop. The checks are also targets of their own:
 
 | Target | Check |
 |---|---|
@@ -152,5 +157,7 @@ the top's sign-off. The fourth full run took 4 h 2 min on this machine. The chec
 | `make check-targets` | utilization against 52% and 48%, channel width, SLVT share, hold buffer area and static drop at each level |
 | `make handoff` | GDS, LEF, Liberty of each mode at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff` |
 
-Other targets: `make model` (Murphi models, outside CI), `make bank-eco-again` (the trial repair of the routed partition), `make bank-place`, `make top-place`, `make bank-views`, the
-stage targets of `flow/gsu_bank/bank.mk` and `flow/gsu/top.mk`, and `make pictures`.
+Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `make top-place`, `make bank-views`, the
+stage targets of `flow/gsu_bank/bank.mk` and `flow/gsu/top.mk`, and `make pictures`. `make bank-eco-again` is the
+partition's repair after routing (`flow/lib/eco_*.tcl`). It is outside the full run and CI, and last ran to its end
+at 23d745c, on run 17's routed partition (`runs/gsu_bank/route.rst`).
