@@ -170,9 +170,8 @@ if {$::env(VIEW_ABSTRACT)} {
     close $channel
   }
 
-  # The global router derates the layer above a block's top obstruction by 40% (M6 over the
-  # partitions in run r6), so the parent's own flow reads a copy whose top layer is obstructed only
-  # along the pin edge. The parent blocks the rest of that layer itself.
+  # A copy whose top layer is obstructed only along the pin edge is written as DESIGN_flow.lef. The
+  # top's flow reads the hand-off abstract, so no step of the flow reads this copy.
   if {[info exists ::env(VIEW_FLOW_OBSTRUCT)]} {
     lassign $::env(VIEW_FLOW_OBSTRUCT) top_layer strip
     set channel [open $view_dir/$design.lef]
