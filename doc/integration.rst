@@ -40,10 +40,20 @@ Corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
 view, a typical one, which is used at every corner with a 10% derate either way (see Estimates). The unit's Liberty
 is written with the partition's Liberty of the same mode and corner.
 
-Each Liberty model serves one mode. The functional model has no timing check at ``scan_in`` or ``scan_en``, because
-the functional SDC holds ``scan_en`` at 0 and makes the scan ports false paths, and a timing model leaves out the
-arcs that its constraints disable. Time scan shift with the shift model, which has setup and hold checks at every
-``scan_in`` bit and at ``scan_en``, and functional mode with the functional one.
+Each Liberty model serves one mode, and a model leaves out the arcs that its mode's constraints disable. Both
+functional SDCs hold ``scan_en`` at 0, so no functional model has a check at ``scan_en``. At ``scan_in`` the levels
+differ:
+
+- The unit's functional SDC makes ``scan_in`` and ``scan_out`` false paths, so by its constraints the unit's
+  functional model has no check at ``scan_in`` either.
+- The partition's functional SDC times its eight ``scan_in`` bits with the command budgets, 600 ps and 20 ps (see the
+  partition port table), so the partition's functional model has a setup and a hold check at each ``scan_in`` bit.
+  In the partition's hand-off of run 24 these checks have the same values as the shift model's at every bit and
+  corner.
+- The shift models, written from the shift SDC, have setup and hold checks at every ``scan_in`` bit and at
+  ``scan_en``.
+
+Time scan shift with the shift model and functional mode with the functional one.
 
 ``make handoff`` ends with the read-back (``scripts/handoff_readback.py``), which compares what the sign-off command
 does not:

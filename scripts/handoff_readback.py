@@ -192,8 +192,8 @@ def liberty_pins(path, cell):
 
 
 # The functional model is LEVEL_CORNER.lib and the scan shift model LEVEL_shift_CORNER.lib. Only
-# the shift model times the scan ports, since the functional constraints hold scan_en at 0 and make
-# scan_in false, so each of its scan inputs must have a setup and a hold check.
+# the shift model times scan_en, which the functional constraints hold at 0 (the unit's make scan_in
+# false as well), so each scan input of the shift model must have a setup and a hold check.
 def check_liberty(name, level, handoff):
     ports, buses = netlist_ports(f"{handoff}/{level}/{level}.v", level)
     scan_inputs = [port for port in ports if port == "scan_en" or port.startswith("scan_in[")]

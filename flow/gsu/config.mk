@@ -29,7 +29,7 @@ export SYNTH_ARGS = -noabc
 
 # The flow reads the hand-off abstract of the partition, the one that sign-off reads, and the
 # partition's functional model. The shift-mode check after placement sets BANK_MODE = shift_, for
-# the model that has the scan ports' arcs.
+# the model that has the checks at scan_en.
 BANK_MODE ?=
 export ADDITIONAL_LEFS = $(QUEUE_LEF) $(BANK_LEF)
 export ADDITIONAL_LIBS = $(QUEUE_LIB) $(BANK_VIEWS)/gsu_bank_$(BANK_MODE)ss.lib

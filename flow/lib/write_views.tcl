@@ -55,7 +55,8 @@ set_clock_latency -source 0 [all_clocks]
 
 # The functional model is DESIGN_CORNER.lib and the scan shift model DESIGN_shift_CORNER.lib, each
 # written from its own mode's SDC, because a model leaves out the arcs that its constraints disable
-# (scan_en and scan_in in functional mode).
+# (scan_en at every level in functional mode, and scan_in too at the unit, whose functional SDC makes
+# it a false path).
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 set model ${design}_[string tolower $corner]

@@ -680,7 +680,8 @@ each shift model::
    handoff read-back: 18 passed, 0 failed
 
 The functional models have checks at the eight ``scan_in`` bits, which the partition's functional SDC times with the
-command budgets, and none at ``scan_en``, which it holds at 0. ``make handoff-readback-planted
+command budgets, and none at ``scan_en``, which it holds at 0. Their ``scan_in`` pin groups, compared as text with
+the shift models' after the run, are the same at every bit and corner. ``make handoff-readback-planted
 HANDOFF_LEVELS=gsu_bank`` failed the three items that hold a planted fault, among them the shift model at TT with its
 checks at ``scan_en`` taken out::
 

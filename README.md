@@ -31,7 +31,8 @@ What the sixth run and this round of work changed and gained:
 - A failed project check counts as listed only when `signoff/pending` names every failing item (see Test command).
   The sign-off fault `unlisted_target` shows the step failing on an SLVT share that no row names.
 - Every level's Liberty model is written for each mode: `<level>_<corner>.lib` from the functional SDC and
-  `<level>_shift_<corner>.lib` from the shift SDC, which alone has setup and hold checks at `scan_in` and `scan_en`.
+  `<level>_shift_<corner>.lib` from the shift SDC. Only the shift models have checks at `scan_en`; the integration
+  notes (Views) say which models have checks at `scan_in`.
   The hand-off read-back checks them. The top had no final database in this run, so only the partition was handed
   off (`make handoff HANDOFF_LEVELS=gsu_bank`, read-back 18 of 18, and the planted copy failed on a shift model
   without its `scan_en` checks, `runs/gsu_bank/route.rst`). The top's shift models are written by the same steps but
@@ -88,10 +89,11 @@ The top's figures in the table come from the fourth run (r15, with partition run
 - The top is built on timing views of the partition's clock tree, not of the routed partition, so its own hold
   repair does not see the routed partition's clock latency.
 - The top's timing reads the partition's functional model everywhere but in the shift-mode check after placement.
-  The tree step's shift-mode repair has it loaded as well, so it repairs no hold from the top's scan flops into the
-  partitions' `scan_in` pins. Sign-off's shift mode reads it too, because a `[[macro]]` entry takes one Liberty model
-  a corner for every mode (pending row `top_shift_model`, a tool limit). Flat timing in shift mode, which reads the
-  partition's netlist and parasitics, stands in for these paths.
+  The tree step's shift-mode repair has it loaded as well, and sign-off's shift mode reads it too, because a
+  `[[macro]]` entry takes one Liberty model a corner for every mode (pending row `top_shift_model`, a tool limit).
+  That model has no check at the partitions' `scan_en` pins, so neither the repair nor sign-off's shift mode times
+  the paths from the top's `scan_en` into the partitions. Flat timing in shift mode, which reads the partition's
+  netlist and parasitics, stands in for them.
 - The four-state check of the netlists does not judge the control outputs while the scan chains are flushed, since
   flops that no reset clears shift through them (the interface says so for shift mode).
 
