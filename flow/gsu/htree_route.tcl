@@ -3,9 +3,10 @@
 # In r15 the global router's rip-up rounds moved the west arm round the congested spine (408 um
 # for a 138 um span), and its partition pins came 100 ps after the east arm's. Here the H-tree
 # nets get straight guides on M6 and M7 and the detailed router routes them while no other net
-# has a guide. The nets are then marked special, so the global router leaves them out and the
-# detailed router takes their wires as fixed shapes. POST_DETAIL_ROUTE_TCL makes them ordinary
-# nets again, with the same wires, for extraction and sign-off.
+# has a guide. The nets are then marked special, which the global router leaves out, and their
+# wires are laid again as special wiring, which the detailed router keeps as fixed shapes.
+# POST_DETAIL_ROUTE_TCL gives each net its own wire back and makes it an ordinary net again, for
+# extraction and sign-off.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -70,11 +71,77 @@ foreach net $htree_nets {
 detailed_route -droute_end_iter 20 -verbose 0
 
 # hold
+# The detailed router reads a special net's routing only from its special wiring, and when it
+# writes its result it deletes the ordinary wire of every net that is not fixed, special nets
+# included. Each H-tree wire is therefore copied into special wiring and detached
+# from its net, and the net keeps the wire's id for detail_route_post.tcl. The path iterator gives
+# the segments and vias with their extensions but skips the router's patches, so those are read
+# from the raw encoding (offsets from the last point, in the decoder's order).
+proc hold_wire {net} {
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  set shapes 0
+
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via [$point getX] [$point getY] COREWIRE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
+      }
+      incr shapes
+    }
+  }
+
+  # patches
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set patch 0
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode == 4} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == 5} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == 8} {
+      lassign [lindex $offsets $patch] x_low y_low x_high y_high
+      odb::dbSBox_create $special [$decoder getLayer] \
+        [expr {$x + $x_low}] [expr {$y + $y_low}] [expr {$x + $x_high}] [expr {$y + $y_high}] COREWIRE
+      incr patch
+    }
+  }
+  if {$patch != [llength $offsets]} {
+    utl::error FLW 975 "[$net getName]: $patch patches decoded, [llength $offsets] in the wire"
+  }
+
+  odb::dbIntProperty_create $net htree_wire [$wire getId]
+  $wire detach
+  return [expr {$shapes + $patch}]
+}
+
 foreach net $htree_nets {
   if {[$net getWire] eq "NULL"} {
     utl::error FLW 971 "H-tree net [$net getName] was not routed"
   }
   $net clearGuides
   $net setSpecial
+  set shapes [hold_wire $net]
+  utl::info FLW 976 "[$net getName]: $shapes shapes held"
 }
 utl::info FLW 972 "H-tree wires held: [join [lmap net $htree_nets {$net getName}] {, }]"
