@@ -149,12 +149,11 @@ The Liberty models are written without a driving cell on the clock ports, becaus
 into every arc. They also have no source latency, since the parent's tree supplies it.
 
 Inside the unit, ``clk`` runs as an H-tree on M6 and M7 from the south pin to the four partition clock pins and four
-spine taps, and the spine's own tree hangs from the taps. In flat timing of r15 with run 21 the east partition pins
-and taps are reached at 340.4 to 343.2 ps at SS and the west ones at 440.7 to 449.1 ps, because the west arm's wire
-was routed round the spine, and the registers of both levels lie between 553.4 and 779.1 ps after the unit's ``clk``
-pin at SS (327.5 to 486.2 ps at FF). The specification's limits are 15 ps of tap spread, 600 ps of insertion and
-100 ps of skew, so all three are open. A chip tree that balances the unit against other blocks should take the
-insertion from the Liberty of the release run, not from these figures.
+spine taps, and the spine's own tree hangs from the taps. In flat timing of r18 with partition run 25 the partition
+pins and taps are reached at 188.6 to 193.9 ps at SS (118.9 to 124.0 ps at FF), and the registers of both levels lie
+between 351.8 and 447.6 ps after the unit's ``clk`` pin at SS (213.7 to 281.4 ps at FF). That is within the
+specification's 15 ps of tap spread, 600 ps of insertion and 100 ps of skew. A chip tree that balances the unit
+against other blocks should take the insertion from the Liberty of the release run, not from these figures.
 
 ``hclk`` is asynchronous to ``clk`` and reaches only the AHB registers of the top. The two clocks meet only at
 toggle handshakes through two-flop synchronizers, which the unit's SDC bounds with ``set_max_delay 1000

@@ -61,6 +61,8 @@ gsu       r16        detailed route   -3.0      -18.7     +4.2 (tree) 355       
 gsu       eco-r15    detailed route   -111.6    -28,600   -6.0        371           260,134   r15 routed, stopped
 gsu_bank  24         GDS, sign-off    +4.6      0         +18.2 (FF)  0             0         3,282 / 5,529
 gsu       r17        detailed route   -10.7     -151.2    +3.4 (tree) 465           895       stopped: H-tree wires lost
+gsu_bank  25         GDS, sign-off    +4.6      0         +18.2 (FF)  0             0         3,282 / 5,529
+gsu       r18        GDS, sign-off    -706.8    -163,700  -49.8       526           953       6,340 / 7,510
 ========= ========== ================ ========= ========= =========== ============= ========= ========================
 
 The top's run "final" used the final RTL without scan flops, and r3 the same RTL with scan flops. Runs r7 and 11 are
@@ -76,7 +78,7 @@ folder at 8be1de6, the first full run that reached the sign-off command whole at
 15 repeated run 14. Trial tree-grt is the partition's tree step with a second repair on global-route parasitics,
 taken to global route, with its hold slack from that repair.
 Records:
-``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 to 17, trial tree-grt and the repair after routing), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r15, with the trials on r6, trial hb, the grid trials, trial cluster-grid and trial grt-hand), ``gsu/clock.rst`` (the clock structure trials), ``gsu/reset-handshake.rst`` (the reset handshake attempts), ``mutants.rst`` (the first
+``gsu_bank/place.rst`` (partition runs to placement), ``gsu_bank/route.rst`` (partition runs 9 to 17, trial tree-grt and the repair after routing), ``gsu/top-place.rst`` (top runs to placement), ``gsu/top-route.rst`` (top runs r4 to r18, with the trials on r6, trial hb, the grid trials, trial cluster-grid and trial grt-hand), ``gsu/clock.rst`` (the clock structure trials), ``gsu/reset-handshake.rst`` (the reset handshake attempts), ``mutants.rst`` (the first
 mutant run and the partition's survivors). The Murphi model runs are recorded in ``model/murphi/README.rst``.
 
 Run 16 and r12 are the second full run, ``make signoff`` at a7f94bd (the top's stages run by hand from the same

@@ -2,19 +2,19 @@ name,figure,value
 gsu,bench_conflict_excess_cycles,0
 gsu,bench_load_latency_cycles,16
 gsu,bench_stream_cycles_per_request,1
-gsu,cell_area_um2,6347.11
+gsu,cell_area_um2,6339.76
 gsu,core_area_um2,55800.7
 gsu,die_area_um2,57879.5
 gsu,excepted_endpoints,588
 gsu,exceptions,15
-gsu,hold_slack_ns,-0.098144
+gsu,hold_slack_ns,-0.049805
 gsu,max_delays_ns,1
 gsu,period_ns,1
-gsu,power_mw,408.223
-gsu,setup_slack_ns,-0.582139
-gsu,synth_cells,34695
-gsu,timed_endpoints,55158
-gsu,wire_length_um,1.29586e+06
+gsu,power_mw,408.834
+gsu,setup_slack_ns,-0.706823
+gsu,synth_cells,34933
+gsu,timed_endpoints,55281
+gsu,wire_length_um,1.31121e+06
 gsu_bank,bench_conflict_excess_cycles,0
 gsu_bank,bench_load_latency_cycles,16
 gsu_bank,bench_stream_cycles_per_request,1

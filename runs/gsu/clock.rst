@@ -228,13 +228,13 @@ as the marking crashed once in a probe's own arrival report after a parasitics r
 ``get_property arrival_max_rise``), and with the nets special the placement estimate gives them no wire, so tap
 arrivals read in the global route stage are without the H-tree's wire. Both are to be checked in the next top route.
 
-In the fifth full run (r16, ``runs/gsu/top-route.rst``) the held nets came through the global route unchanged and
-without a crash, but the detailed route lost them: the router drops the routing of a special net when it writes its
-result, and the check that every net is routed then stopped the stage once ``detail_route_post.tcl`` had made them
-ordinary nets again. A probe on trial htree-pre's database showed the same with one round on one other net. Holding
-the H-tree therefore still needs a step after the detailed route that lays the saved wires again, and the tap
-arrivals of a routed top with held H-tree wires are not yet measured. In the same probe, a second detailed route with
-the H-tree guides made again, to route the 13 nets once more beside the routed net, stopped with ``DRT-0218`` (guide
-not connected to the design) on the H-tree nets, so routing them again in that session is not the fix as it stands.
-The saved wires cannot be copied back through the wire decoder from Tcl either, since its rectangle patches have no
-accessor there.
+In the fifth and sixth full runs (r16 and r17, ``runs/gsu/top-route.rst``) the held nets came through the global
+route unchanged, but the detailed route lost them: the router reads a special net's routing only from its special
+wiring and deletes the ordinary wire of every net that is not fixed when it writes its result. The hold now copies
+each H-tree wire into special wiring, which the detailed router keeps as fixed shapes, and detaches the wire itself,
+and ``detail_route_post.tcl`` attaches it again after the detailed route. The router's patches are copied from the
+wire's raw encoding, since neither the path iterator nor the decoder's rectangle accessor gives them in Tcl. In r18
+the top routed to the end with the held wires back on their nets. Flat timing of r18 with partition run 25 put the
+partition pins and taps at 188.6 to 193.9 ps at SS (5.3 ps apart, 5.1 ps at FF), the latest register at 447.6 ps and
+the skew over both levels at 95.8 ps (67.7 ps at FF), within the 15 ps, 600 ps and 100 ps of the specification, against
+108.8 ps, 779.1 ps and 225.7 ps in r15.

@@ -688,3 +688,16 @@ checks at ``scan_en`` taken out::
    FAIL gsu_bank/liberty_ports/shift_tt/scan_checks: no setup and hold check on 1 of 9 scan inputs: scan_en
    handoff read-back: 15 passed, 3 failed
    the read-back failed on every planted fault
+
+Run 25: the seventh full run
+----------------------------
+
+Run 25 is the partition of ``make signoff`` at c5e6f54 with the H-tree hold of d9cef62 in the working tree (the top's
+route stage only), from an empty build folder on a new machine. Its files are those of run 24. Its stages took
+77 s (synthesis), 101 s (floorplan), 401 s (placement), 198 s (tree), 1,806 s (route), 168 s (finish), 151 s (views)
+and 677 s (sign-off)::
+
+   SIGNOFF PASS gsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every figure equals run 24's (setup +4.6 ps at SS, hold +18.2 ps, 21,338 cells at synthesis, 83.7 mW), and
+``runs/signoff.csv`` did not change.

@@ -9,7 +9,7 @@ queue, sort, issue, store buffer, result merge and AHB-Lite registers.
 
 ![Routed top](runs/gsu/route.png)
 
-The picture shows the routed top of run r15 (`runs/gsu/top-route.rst`), drawn from its GDS with the partition GDS
+The picture shows the routed top of run r18 (`runs/gsu/top-route.rst`), drawn from its GDS with the partition GDS
 in it by `scripts/gds_picture.py`, with M4 in red and M6 in orange. The partitions fill the four corners with their
 SRAMs along the top and bottom edges, and the spine runs across the middle. The top's M6 wires cover the spine and
 the partitions, whose own wiring stays on M1 to M5. The routed partition alone (run 17, M3 to M5) is in
@@ -17,62 +17,62 @@ the partitions, whose own wiring stays on M1 to M5. The routed partition alone (
 
 ## Status
 
-The design is not signed off. The last full run is the sixth, `make signoff` at c24e7cd from an empty build folder
-(partition run 24, top run r17). The partition ended in SIGNOFF PASS with every figure of run 23 (setup +4.6 ps,
-hold +18.2 ps, clock latency 201.0 ps). The top stopped in its route stage after six rounds of detailed routing
-(overflow 465 at global route, 895 router violations), as r16 did, because the detailed router drops the held H-tree
-wires and the flow's check then finds those nets unrouted. The run kept no routed top. It printed `28 passed, 2
-failed`, a count in which each of the five steps before the run's three branches was counted four times, once in the
-run and once more in each branch. Thirteen steps passed, and each branch now counts only its own steps. The top's figures in the table below are therefore still those of the fourth run (r15), and every
-miss of r15 stays in `signoff/pending`. A design with open items is not signed off.
+The design is not signed off. The last full run is the seventh, `make signoff` at c5e6f54 with the H-tree hold of
+d9cef62, from an empty build folder on a new machine (partition run 25, top run r18). The partition ended in SIGNOFF
+PASS with every figure of run 24 (setup +4.6 ps, hold +18.2 ps). The top routed to the end for the first time since
+r15: its H-tree wires are held as special wiring through the signal route and given back to their nets afterwards
+(overflow 526 at global route, 953 router violations after six rounds). With the H-tree's own wires, flat timing
+meets every clock target of the specification: taps 5.3 ps apart at SS against 15 ps, insertion 447.6 ps against
+600 ps, skew 95.8 ps over both levels against 100 ps.
+The top's sign-off ended in FAIL only on a pending row whose item r18 meets (output hold), which is now removed.
+Every other group that fails (slack, electrical, clocks, routing, DRC, LVS, static drop and one fault) is listed in
+`signoff/pending` with r18's figures. Flat timing failed on four setup classes that no row named then, and the
+targets check failed, as listed, on the static drop (2.481% at the top against 2.25%, 3.039% in sum against 3%).
 
-What the sixth run and this round of work changed and gained:
+What the seventh run and this round of work changed and gained:
 
-- A failed project check counts as listed only when `signoff/pending` names every failing item (see Test command).
-  The sign-off fault `unlisted_target` shows the step failing on an SLVT share that no row names.
-- Every level's Liberty model is written for each mode: `<level>_<corner>.lib` from the functional SDC and
-  `<level>_shift_<corner>.lib` from the shift SDC. Only the shift models have checks at `scan_en`; the integration
-  notes (Views) say which models have checks at `scan_in`.
-  The hand-off read-back checks them. The top had no final database in this run, so only the partition was handed
-  off (`make handoff HANDOFF_LEVELS=gsu_bank`, read-back 18 of 18, and the planted copy failed on a shift model
-  without its `scan_en` checks, `runs/gsu_bank/route.rst`). The top's shift models are written by the same steps but
-  have not been built.
-- The interface, plan and integration notes state the reset, register and clock rules as the design behaves.
+- The top's route stage no longer stops at the check for unrouted nets. The detailed router keeps the held H-tree
+  wires as fixed shapes, and every H-tree net has its own wire back afterwards, so the top reaches fill, GDS, its
+  sign-off and the project's checks again.
+- The H-tree clock targets are met in flat timing at SS and FF, and the top's hold misses fell from -98.1 ps to
+  -23.4 ps in functional mode and -49.8 ps in shift mode, with output hold met.
+- Every miss of r18 stands in `signoff/pending` with its figure. Rows whose items r18 meets were removed (output hold,
+  tap spread, insertion, skew and boundary skew).
 
 Still open, besides every row of `signoff/pending`:
 
-- The held H-tree wires must survive the detailed route. Until then a full run cannot route the top (r16 and r17).
 - No repair follows routing at the top, whose slew and capacitance misses and part of its setup come from wires that
   routing lengthened. A trial of the partition's repair stage on r15's routed top (eco-r15) sent the detailed router
   over the whole top (260,134 violations after its first round) and was stopped. The partition's repair after routing exists but its resizer judges nets by its own estimate
   (`runs/gsu_bank/route.rst`).
+- The top's setup is worse than r15's (-706.8 ps at SS against -582.1 ps). Its paths were not traced in this run.
 - The top's port registers lie outside their one-sided windows at the tree step (2,817 of 3,372 input and 1,051 of
-  1,051 output port registers in r17).
-- The global route overflow (465 edges in r17, 355 in r16) lies mostly on M6 and M7. In r16 most of it was along the
-  south-west partition's spine edge below the queue SRAMs.
+  1,051 output port registers in r18).
+- The global route overflow (526 edges in r18, 465 in r17) lies mostly on M6 and M7, and nearly all of it west of
+  x = 120 um, along the south-west partition's spine edge below the queue SRAMs.
 
-The top's figures in the table come from the fourth run (r15, with partition run 21) unless the source says otherwise, because neither the fifth nor the sixth run's top has a sign-off.
+The top's figures in the table come from r18 with partition run 25 unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns | partition +4.6 ps; top -582.1 ps (1,705 endpoints, the bound compare); flat -607.5 ps into a partition's store data register, -582.1 ps in the spine | partition sign-off run 24, top sign-off r15, flat timing on r15 with run 21 |
-| Hold at every corner | 0 ps | partition +18.2 ps; top -98.1 ps at SS (store buffer), output hold -19.3 ps at FF; flat -98.1 ps in the spine | same |
-| Load latency, queue empty, no conflict | at most 18 cycles | 16 cycles | bench `workload`, top sign-off r15 |
+| Core clock at SS, 5% OCV | 1.0 ns | partition +4.6 ps; top -706.8 ps (1,265 endpoints, the bound compare); flat -706.8 ps in the spine, -490.1 ps from the ports into the spine, -448.7 ps into a partition's store data register | partition sign-off run 25, top sign-off r18, flat timing on r18 with run 25 |
+| Hold at every corner | 0 ps | partition +18.2 ps; top -23.4 ps at FF (store buffer lanes) and -49.8 ps at FF in shift mode (`scan_in[62]`), output hold met; flat -23.4 ps in the spine, -49.8 ps from a port | same |
+| Load latency, queue empty, no conflict | at most 18 cycles | 16 cycles | bench `workload`, top sign-off r18 |
 | Throughput with no bank conflict | 1 request per cycle | 1.00 cycles per request | bench `workload` |
 | Excess issue cycles over the busiest bank's lines | 0 | 0 | bench `workload` |
 | Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | top 100% of lines and branches; partition 100% and 100% with its own bench | top sign-off r15, partition sign-off run 24 |
 | Mutants caught | 85% of all, 70% in control (sign-off limits) | top 29 of 30 (96.7%) and 18 of 20 in control (90%); survivors read in `runs/mutants.rst` | top sign-off r15 |
 | Partition utilization | 52% at the start | 52.2% at the start, 55.8% routed | `scripts/check_targets.sh` and sign-off, run 24 |
-| Spine utilization | 48% at the start | 47.7% at the start, 55.0% routed | `scripts/check_targets.sh`, r15 |
+| Spine utilization | 48% at the start | 47.9% at the start | `scripts/check_targets.sh`, r18 |
 | Outline | about 1.3 times as wide as tall | 275.184 x 210.33 um (1.308), partition 130.896 x 77.76 um | r15 and run 24 |
 | Channel between partition columns | at most 10 um | 9.072 um | r15 |
-| SLVT share | at most 25% a level | partition 17.1%, top 12.0% of cells | `scripts/check_targets.sh`, run 24 and r15 |
-| Hold buffer area | under 10% of cell area a level | partition 6.72% (2,164 cells), top 3.37% (2,104) | same |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.558%, top 9.574% with the partitions' power counted, sum 10.132%; top 1.65% on VDD with the pieced abstract (probe on r15, VSS not run) | sign-off of run 24 and r15; probe ir-pieces |
-| H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 108.8 ps apart at SS (85.7 at FF), insertion 779.1 ps at SS (486.2 at FF), skew 225.7 ps at SS (158.7 at FF) | flat timing on r15 with run 21 |
-| Detailed routing | no violation | partition none (run 24); top 404 after six rounds (r15) | run records |
-| Global route overflow | 0 | partition 0 (run 24); top 391 (r15) | run records |
-| Sign-off | SIGNOFF PASS at every level | partition PASS (runs 21, 23 and 24); top FAIL (r15), not reached in r16 or r17; misses in `signoff/pending` | sign-off runs |
+| SLVT share | at most 25% a level | partition 17.1%, top 10.1% of cells | `scripts/check_targets.sh`, run 25 and r18 |
+| Hold buffer area | under 10% of cell area a level | partition 6.72% (2,164 cells), top 2.34% (1,464) | same |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.558%, top 2.481% on VSS (VDD within its share) with the partitions' power counted, sum 3.039% | sign-off of run 25 and r18, `scripts/check_targets.sh` |
+| H-tree taps, insertion, skew | 15 ps, 600 ps, 100 ps | taps 5.3 ps apart at SS (5.1 at FF), insertion 447.6 ps at SS (281.4 at FF), skew 95.8 ps at SS (67.7 at FF) | flat timing on r18 with run 25 |
+| Detailed routing | no violation | partition none (run 25); top 953 after six rounds, 950 markers in the sign-off check (r18) | run records, top sign-off r18 |
+| Global route overflow | 0 | partition 0 (run 25); top 526 (r18) | run records |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (runs 21, 23, 24 and 25); top FAIL (r18, on a pending row it met, now removed); misses in `signoff/pending` | sign-off runs |
 
 `LINE_ELEMS` is 8: with 4 the partition has 15,563 cells at synthesis against 19,639, further from the planned 26,000.
 
@@ -139,7 +139,7 @@ synthesis, and `signoff run --early` on the placed partition and the synthesized
 checks and the hand-off views. It takes several hours and ends with `N passed, N failed`. A sign-off run that ends in
 SIGNOFF OPEN counts as listed, not passed. A project check that fails counts as listed only when it names each failing
 item in a `FAIL ITEM` line, its count line agrees, and `signoff/pending` has a row `CHECK:ITEM` for every one of them
-(`targets:ir/sum`, or `flat_timing:*/SS/insertion` with `*` for any part). Any other failure, such as a target or a
+(`targets:ir/sum`, or `flat_timing:*/*/hold/port_to_spine` with `*` for any part). Any other failure, such as a target or a
 flat timing class that no row names, fails the run. The sign-off fault `unlisted_target` runs the target check this
 way on a copy of the partition with every cell swapped to SLVT, and the step must fail. The top is built on timing views written from the
 partition's clock tree while the partition routes (8 threads beside the top's 7), and it is signed off on the views of
@@ -149,7 +149,7 @@ so a run that was stopped goes on from the last finished stage, from any checkou
 file reruns its stage and all that follow. The project's own checks always run. They start once the partition's
 sign-off has ended and the top's sign-off has extracted its parasitics, and run beside the rest of the top's
 sign-off, except the targets check, which reads both levels' static drop from their sign-off reports and runs after
-the top's sign-off. The fourth full run took 4 h 2 min on this machine, and the sixth 3 h 2 min to the top's route stop. The checks are also targets of their own:
+the top's sign-off. The fourth full run took 4 h 2 min, the sixth 3 h 2 min to the top's route stop, and the seventh 5 h 17 min. The checks are also targets of their own:
 
 | Target | Check |
 |---|---|
