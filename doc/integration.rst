@@ -9,15 +9,16 @@ top is built and signed off on them and they are what a flat timing run of both 
 
 ``make handoff`` writes every view from the final database of each level, and the SPEF and the clock arrivals in the
 SDC from the sign-off run of that same database. It stops if the database of the sign-off run is not the final one.
-The figures on this page are from the fourth full run, the last one with a routed top, partition run 21 and top
-run r15 at commit ef0147a (``runs/index.rst``), and are replaced by those of the release run. Nothing is signed off yet. The partition ends in
-SIGNOFF PASS and the top in SIGNOFF FAIL, and every miss of the top is listed in ``signoff/pending``.
+The figures on this page are from the seventh full run, partition run 25 and top run r18 (``make signoff`` at
+c5e6f54 with the H-tree hold of d9cef62, ``runs/index.rst``), unless a figure names another run, and are replaced by
+those of the release run. Nothing is signed off yet. The partition ends in SIGNOFF PASS and the top in SIGNOFF OPEN,
+with every miss of the top listed in ``signoff/pending``.
 
 Views
 -----
 
 ``make handoff BUILD=<run> HANDOFF=<folder>`` writes one folder per level. ``BUILD`` defaults to ``build`` and
-``HANDOFF`` to ``build/handoff``. On the databases of run 21 and r15 it took 197 s with three threads, and the wall
+``HANDOFF`` to ``build/handoff``. On the databases of run 25 and r18 it took 544 s with three threads, and the wall
 time of each step goes to ``times.txt``.
 
 ============================== ================================ ==========================================================
@@ -48,7 +49,7 @@ differ:
   functional model has no check at ``scan_in`` either.
 - The partition's functional SDC times its eight ``scan_in`` bits with the command budgets, 600 ps and 20 ps (see the
   partition port table), so the partition's functional model has a setup and a hold check at each ``scan_in`` bit.
-  In the partition's hand-off of run 24 these checks have the same values as the shift model's at every bit and
+  In the partition's hand-off of run 25 these checks have the same values as the shift model's at every bit and
   corner.
 - The shift models, written from the shift SDC, have setup and hold checks at every ``scan_in`` bit and at
   ``scan_en``.
@@ -76,9 +77,9 @@ placement is read. ``make handoff-readback-planted`` shows that the read-back fa
 partition abstract, a port that does not exist in one partition SDC, the setup and hold checks taken out at
 ``scan_en`` in the partition's shift model at TT, and one partition placed twice and one queue SRAM taken out of the
 top's GDS. ``make handoff HANDOFF_LEVELS=gsu_bank`` hands off and reads back the partition alone, and the planted
-target takes the same setting. On the partition of run 24 alone the read-back passes 18 items, and on the planted
-copy it fails the three items that hold a planted fault, each naming it. The whole hand-off was last built from run
-21 and r15, before the shift models, when the read-back passed 20 items and failed the four planted items.
+target takes the same setting. The whole hand-off was last built from run 25 and r18. There the read-back passes
+38 of 38 items, and on the planted copy it fails the five items that hold a planted fault, each naming it. On the
+partition of run 24 alone it passed 18 items and failed three on the planted copy.
 
 Pins
 ----
@@ -132,18 +133,16 @@ Clocks
 Level    Clock    Mean arrival at the   TT             FF             Liberty clock tree path at SS (min / max,
                   registers, SS                                       rising edge)
 ======== ======== ===================== ============== ============== ==============================================
-gsu_bank ``clk``  260.6 ps              182.4 ps       138.2 ps       194.1 / 273.9 ps
-gsu      ``clk``  625.4 ps              470.6 ps       376.9 ps       503.8 / 733.7 ps
-gsu      ``hclk`` 194.6 ps              137.5 ps       106.0 ps       94.2 / 187.8 ps
+gsu_bank ``clk``  201.0 ps              146.7 ps       116.4 ps       143.4 / 208.8 ps
+gsu      ``clk``  374.9 ps              280.7 ps       227.4 ps       169.7 / 419.1 ps
+gsu      ``hclk`` 163.8 ps              119.0 ps       95.4 ps        78.5 / 157.9 ps
 ======== ======== ===================== ============== ============== ==============================================
 
-The mean arrivals are from the sign-off runs of the fourth full run (run 21 and r15), from the clock port to the
-registers of the level's own logic. The partition's registers count from the partition's ``clk`` pin, so the unit's
-mean arrival leaves out the partitions. The clock tree paths are the Liberty's ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, the earliest and latest register arrival with the 5% derates of the SDC. They let a
-parent tool place the internal insertion without the netlist. They are from the Liberty models written from the final
-databases of run 21 and r15. Both levels had RVT clock cells then. The LVT clock cells that the flow now uses brought
-the partition's mean arrival to 201.0 ps at SS in run 22, which no full run has yet.
+The mean arrivals are from the sign-off runs of run 25 and r18, from the clock port to the registers of the level's
+own logic. The partition's registers count from the partition's ``clk`` pin, so the unit's mean arrival leaves out the
+partitions. The clock tree paths are the Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the
+earliest and latest register arrival with the 5% derates of the SDC. They let a parent tool place the internal
+insertion without the netlist. They are from the Liberty models written from the final databases of run 25 and r18.
 
 The Liberty models are written without a driving cell on the clock ports, because a timing model counts that driver
 into every arc. They also have no source latency, since the parent's tree supplies it.
@@ -183,27 +182,35 @@ each delay as a number from the ideal clock edge at the clock port, with the clo
 - input delay = budget + mean arrival A (both ``-max`` and ``-min``);
 - output delay = budget - A.
 
-For example, ``cmd_wdata`` has a 650 ps input budget in the partition, and A is 260.6 ps at SS, so the SS file gives
-``set_input_delay -max 910.6``. ``res_data`` has a 450 ps output budget at the top, and A is 625.4 ps at SS, so the
-SS file gives ``set_output_delay -max -175.4``. The data must then be at the pin 1,175.4 ps after the edge at ``clk``,
-because the register that launched it is clocked 625.4 ps after that edge. A varies by corner (260.6 to 138.2 ps in
-the partition, 625.4 to 376.9 ps at the top), so one number for all corners would either move a hold check at SS by
-the difference (248.5 ps at the top) or hide one at FF, and the SDC is therefore written for each mode and corner. The
-sign-off run itself times the ports from the register nearest the mean, which lies within 1 ps of it for ``clk`` and
-11 ps for ``hclk``. The generator also drops the clock ports' driving cell, as the Liberty models do, and keeps every
-exception and its comment from the flow's SDC.
+For example, ``cmd_wdata`` has a 650 ps input budget in the partition, and A is 201.0 ps at SS, so the SS file gives
+``set_input_delay -max 851.0``. ``res_data`` has a 450 ps output budget at the top, and A is 374.9 ps at SS, so the
+SS file gives ``set_output_delay -max 75.1``. The data must then be at the pin 924.9 ps after the edge at ``clk``,
+because the register that launched it is clocked 374.9 ps after that edge. A varies by corner (201.0 to 116.4 ps in
+the partition, 374.9 to 227.4 ps at the top), so one number for all corners would either move a hold check at SS by
+the difference (147.5 ps at the top) or hide one at FF, and the SDC is therefore written for each mode and corner. The
+sign-off run itself times the ports from the register nearest the mean, which in run 25 and r18 lies within 1 ps of
+it for both clocks at SS. The generator also drops the clock ports' driving cell, as the Liberty models do, and keeps
+every exception and its comment from the flow's SDC.
+
+Without the driver the registers are clocked earlier, but A is not measured again, which is a known fault of the
+generator. The flow's SDCs give every input a ``BUFx4`` driving cell, the clock ports too except when views are
+written, and A comes from the sign-off run of those SDCs. With the hand-off netlist, SPEF and SS file of run 25 and
+r18 read into OpenSTA without derates, the registers' mean arrival is 188.4 ps in the partition, 373.9 ps for ``clk``
+at the top and 124.8 ps for ``hclk``, that is 12.6, 1.0 and 39.0 ps before the A written in the files. The port checks
+of those files are shifted by as much, so an input loses that margin on setup and gains it on hold, and an output the
+other way round. The TT and FF files were not measured.
 
 ========================================= ============ =========== ========================== ==========================
 Partition port                            Budget max   Budget min  SS / TT / FF max (ps)      SS / TT / FF min (ps)
 ========================================= ============ =========== ========================== ==========================
-``rst_n`` (in)                            300          20          560.6 / 482.4 / 438.2      280.6 / 202.4 / 158.2
-``cmd_*`` but ``cmd_wdata`` (in)          600          20          860.6 / 782.4 / 738.2      280.6 / 202.4 / 158.2
-``cmd_wdata`` (in)                        650          20          910.6 / 832.4 / 788.2      280.6 / 202.4 / 158.2
-``rsp_*`` (out)                           600          0           339.4 / 417.6 / 461.8      -260.6 / -182.4 / -138.2
+``rst_n`` (in)                            300          20          501.0 / 446.7 / 416.4      221.0 / 166.7 / 136.4
+``cmd_*`` but ``cmd_wdata`` (in)          600          20          801.0 / 746.7 / 716.4      221.0 / 166.7 / 136.4
+``cmd_wdata`` (in)                        650          20          851.0 / 796.7 / 766.4      221.0 / 166.7 / 136.4
+``rsp_*`` (out)                           600          0           399.0 / 453.3 / 483.6      -201.0 / -146.7 / -116.4
 ``scan_in``, ``func``                     600          20          as ``cmd_*``               as ``cmd_*``
 ``scan_out``, ``func``                    600          0           as ``rsp_*``               as ``rsp_*``
-``scan_en``, ``scan_in``, ``shift``       1000         0           1260.6 / 1182.4 / 1138.2   260.6 / 182.4 / 138.2
-``scan_out``, ``shift``                   1000         0           739.4 / 817.6 / 861.8      -260.6 / -182.4 / -138.2
+``scan_en``, ``scan_in``, ``shift``       1000         0           1201.0 / 1146.7 / 1116.4   201.0 / 146.7 / 116.4
+``scan_out``, ``shift``                   1000         0           799.0 / 853.3 / 883.6      -201.0 / -146.7 / -116.4
 ========================================= ============ =========== ========================== ==========================
 
 The partition budgets split one cycle at SS with OCV (970 ps after uncertainty) between the top's wire from its
@@ -214,20 +221,20 @@ register across the spine and the partition's path to its first register, as der
 Unit port                                    Clock        Budget      SS / TT / FF max (ps)         SS / TT / FF min (ps)
                                                           max / min
 ============================================ ============ =========== ============================= ========================
-``req_*``, ``st_*`` inputs                   ``clk``      400 / 0     1025.4 / 870.6 / 776.9        625.4 / 470.6 / 376.9
-``req_ready``, ``st_ready``                  ``clk``      400 / 0     -225.4 / -70.6 / 23.1         -625.4 / -470.6 / -376.9
-``res_*``                                    ``clk``      450 / 0     -175.4 / -20.6 / 73.1         -625.4 / -470.6 / -376.9
-AHB inputs, ``hresetn``                      ``hclk``     1000 / 0    1194.6 / 1137.5 / 1106.0      194.6 / 137.5 / 106.0
-``hreadyout``, ``hrdata``, ``hresp``         ``hclk``     1000 / 0    805.4 / 862.5 / 894.0         -194.6 / -137.5 / -106.0
-``scan_in[61:0]`` (in)                       ``clk``      1000 / 0    1625.4 / 1470.6 / 1376.9      625.4 / 470.6 / 376.9
-``scan_out[61:0]`` (out)                     ``clk``      1000 / 0    374.6 / 529.4 / 623.1         -625.4 / -470.6 / -376.9
+``req_*``, ``st_*`` inputs                   ``clk``      400 / 0     774.9 / 680.7 / 627.4         374.9 / 280.7 / 227.4
+``req_ready``, ``st_ready``                  ``clk``      400 / 0     25.1 / 119.3 / 172.6          -374.9 / -280.7 / -227.4
+``res_*``                                    ``clk``      450 / 0     75.1 / 169.3 / 222.6          -374.9 / -280.7 / -227.4
+AHB inputs, ``hresetn``                      ``hclk``     1000 / 0    1163.8 / 1119.0 / 1095.4      163.8 / 119.0 / 95.4
+``hreadyout``, ``hrdata``, ``hresp``         ``hclk``     1000 / 0    836.2 / 881.0 / 904.6         -163.8 / -119.0 / -95.4
+``scan_in[61:0]`` (in)                       ``clk``      1000 / 0    1374.9 / 1280.7 / 1227.4      374.9 / 280.7 / 227.4
+``scan_out[61:0]`` (out)                     ``clk``      1000 / 0    625.1 / 719.3 / 772.6         -374.9 / -280.7 / -227.4
 ``scan_in[63:62]``, ``scan_out[63:62]``      ``hclk``     1000 / 0    as the AHB ports              as the AHB ports
 ``scan_en`` (``shift``)                      ``clk``      1000 / 0    as ``scan_in[61:0]``          as ``scan_in[61:0]``
 ``rst_n``                                    none         bound       ``set_max_delay 1000``        no hold check
 ============================================ ============ =========== ============================= ========================
 
 The scan ports carry these delays in both modes, and the functional ports keep theirs in shift mode. The figures
-above are from run 21 and r15, and the release run's SDC carries its own.
+above are from the hand-off SDC of run 25 and r18, and the release run's SDC carries its own.
 
 Power
 -----
@@ -242,18 +249,19 @@ The 3% static drop limit is shared out between the levels, because their drops a
 ========= =========== ===================== ===================================================================
 Level     IR share    Measured              Note
 ========= =========== ===================== ===================================================================
-gsu_bank  0.75%       0.558% (3.9 mV)       below its M5 supply pins, at 83.7 mW (run 21 sign-off)
-gsu       2.25%       9.57% VDD and VSS     from the feed points to the partition pins and spine cells, worst
-                                            at the middle of the south partitions (r15 sign-off)
-all       3%          10.13%                sum of the worst of both levels
+gsu_bank  0.75%       0.558% (3.9 mV)       below its M5 supply pins, at 83.7 mW (run 25 sign-off)
+gsu       2.25%       2.481% VSS, 1.649%    from the feed points to the partition pins and spine cells (r18
+                      VDD                   sign-off), VSS worst at a clock buffer of the spine's tree at
+                                            (44.2, 90.7 um), VDD in ``u_bank3`` at (207.7, 39.0 um)
+all       3%          3.039%                sum of the worst of both levels
 ========= =========== ===================== ===================================================================
 
 The top's check counts each partition at its own measured power, drawn at its M5 pins, and each SRAM at 4 mW. The
-unit drew 408.2 mW in the sign-off power run of r15. The analysis puts a block's current at the middle of each
-supply pin shape, and r15's abstract gave each strap as one shape, which sent most of it through the top's straps
-near the partition's middle (67 mV there). The abstract now gives each strap as 5.4 um pieces. On r15's routed top
-with that abstract the same analysis gave 11.5 mV (1.65%) on VDD, and VSS was not run. The drop of the release run
-is from the release run.
+unit drew 408.8 mW in the sign-off power run of r18. The analysis puts a block's current at the middle of each
+supply pin shape, so the partition abstract gives each M5 strap as abutting 5.4 um pieces, and a partition's current
+enters the top's grid along the whole strap. The top's VSS drop of 17.4 mV is 0.23 points over its share and makes
+the sum 0.04 points over 3%. Both misses are listed in ``signoff/pending``, and the drop of the release run is from
+the release run.
 
 Estimates
 ---------

@@ -24,10 +24,11 @@ r15: its H-tree wires are held as special wiring through the signal route and gi
 (overflow 526 at global route, 953 router violations after six rounds). With the H-tree's own wires, flat timing
 meets every clock target of the specification: taps 5.3 ps apart at SS against 15 ps, insertion 447.6 ps against
 600 ps, skew 95.8 ps over both levels against 100 ps.
-The top's sign-off ended in FAIL only on a pending row whose item r18 meets (output hold), which is now removed.
-Every other group that fails (slack, electrical, clocks, routing, DRC, LVS, static drop and one fault) is listed in
-`signoff/pending` with r18's figures. Flat timing failed on four setup classes that no row named then, and the
-targets check failed, as listed, on the static drop (2.481% at the top against 2.25%, 3.039% in sum against 3%).
+The top's sign-off ended in FAIL only on a pending row whose item r18 meets (output hold), which is now removed. Run
+again on r18 with the corrected rows, it ends in SIGNOFF OPEN with the same figures. Every other group that fails
+(slack, electrical, clocks, routing, DRC, LVS, static drop and one fault) is listed in `signoff/pending` with r18's
+figures. Flat timing failed on four setup classes that no row named then, and the targets check failed, as listed,
+on the static drop (2.481% at the top against 2.25%, 3.039% in sum against 3%).
 
 What the seventh run and this round of work changed and gained:
 
@@ -50,6 +51,9 @@ Still open, besides every row of `signoff/pending`:
   1,051 output port registers in r18).
 - The global route overflow (526 edges in r18, 465 in r17) lies mostly on M6 and M7, and nearly all of it west of
   x = 120 um, along the south-west partition's spine edge below the queue SRAMs.
+- The hand-off SDC adds the sign-off run's mean clock arrivals, taken with a driven clock port, to the port delays,
+  but drops that driver. Without it the registers are 12.6 ps (partition), 1.0 ps (`clk`) and 39.0 ps (`hclk`)
+  earlier at SS in r18, so the port checks of the hand-off SDC are shifted by as much (`doc/integration.rst`).
 
 The top's figures in the table come from r18 with partition run 25 unless the source says otherwise.
 
@@ -60,12 +64,12 @@ The top's figures in the table come from r18 with partition run 25 unless the so
 | Load latency, queue empty, no conflict | at most 18 cycles | 16 cycles | bench `workload`, top sign-off r18 |
 | Throughput with no bank conflict | 1 request per cycle | 1.00 cycles per request | bench `workload` |
 | Excess issue cycles over the busiest bank's lines | 0 | 0 | bench `workload` |
-| Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | top 100% of lines and branches; partition 100% and 100% with its own bench | top sign-off r15, partition sign-off run 24 |
-| Mutants caught | 85% of all, 70% in control (sign-off limits) | top 29 of 30 (96.7%) and 18 of 20 in control (90%); survivors read in `runs/mutants.rst` | top sign-off r15 |
-| Partition utilization | 52% at the start | 52.2% at the start, 55.8% routed | `scripts/check_targets.sh` and sign-off, run 24 |
+| Bench coverage of the RTL | 90% of lines and branches (from RTL freeze) | top 100% of lines and branches; partition 100% and 100% with its own bench | top sign-off r18, partition sign-off run 25 |
+| Mutants caught | 85% of all, 70% in control (sign-off limits) | top 29 of 30 (96.7%) and 18 of 20 in control (90%); survivors read in `runs/mutants.rst` | top sign-off r18 |
+| Partition utilization | 52% at the start | 52.2% at the start, 55.8% routed | `scripts/check_targets.sh` and sign-off, run 25 |
 | Spine utilization | 48% at the start | 47.9% at the start | `scripts/check_targets.sh`, r18 |
-| Outline | about 1.3 times as wide as tall | 275.184 x 210.33 um (1.308), partition 130.896 x 77.76 um | r15 and run 24 |
-| Channel between partition columns | at most 10 um | 9.072 um | r15 |
+| Outline | about 1.3 times as wide as tall | 275.184 x 210.33 um (1.308), partition 130.896 x 77.76 um | r18 and run 25 |
+| Channel between partition columns | at most 10 um | 9.072 um | r18 |
 | SLVT share | at most 25% a level | partition 17.1%, top 10.1% of cells | `scripts/check_targets.sh`, run 25 and r18 |
 | Hold buffer area | under 10% of cell area a level | partition 6.72% (2,164 cells), top 2.34% (1,464) | same |
 | Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.558%, top 2.481% on VSS (VDD within its share) with the partitions' power counted, sum 3.039% | sign-off of run 25 and r18, `scripts/check_targets.sh` |
